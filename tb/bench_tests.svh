@@ -471,6 +471,47 @@
       bench_error("an access in the second cycle after the fabric reset was taken");
     ahb_expect(12'h004, 32'h800);
 
+    // COUNTER READS AROUND A FABRIC RESET
+    // The reset returns the request bit to 0 while the core still echoes the last read, or a read that
+    // the reset cuts off, and the first read after the release must return its own counter. PROBE,
+    // FILL_DROP and COUNTER0 (the index after the reset) must hold different counts for a stale
+    // snapshot to show.
+    $display("fabric_reset: counter reads right after a fabric reset of the shortest length");
+    make_counts(3, 5);
+    if (model.count[PROBE] == model.count[FILL_DROP] || model.count[PROBE] == model.count[SEARCH_MATCH] || model.count[FILL_DROP] == model.count[SEARCH_MATCH])
+      bench_error("bench timing: SEARCH_MATCH, PROBE and FILL_DROP do not hold three different counts");
+    fabric_reset(8);
+    ticks(8);
+    ahb_expect(12'h02C, model.count[FILL_DROP]);
+    for (int cut = -1; cut <= 4; cut++)
+      for (int round = 0; round < 2; round++) begin
+        ahb_op cut_read;
+        int    index;
+
+        index = round == 0 ? PROBE : FILL_DROP;
+        if (cut >= 0) begin
+          cut_read = new();
+          cut_read.address = 12'(16 + 4 * (PROBE + FILL_DROP - index));
+          ahb_queue.push_back(cut_read);
+        end
+        reset_op = new();
+        reset_op.is_reset = 1;
+        reset_op.reset_cycles = 8;
+        reset_op.cut_after = cut;
+        first = new();
+        first.address = 12'(16 + 4 * index);
+        first.after_release = 2;
+        ahb_queue.push_back(reset_op);
+        ahb_queue.push_back(first);
+        while (!first.done)
+          tick();
+        if (!first.taken || first.error || first.rdata !== model.count[index])
+          bench_error($sformatf("COUNTER%0d read in the first cycle after a fabric reset (cut %0d) gives %0d (taken %0d, error %0d), the model counts %0d",
+                                index, cut, first.rdata, first.taken, first.error, model.count[index]));
+        if (first.waits > 20)
+          bench_error($sformatf("COUNTER%0d read after a fabric reset waits %0d cycles", index, first.waits));
+      end
+
     set_enable(1);
     traffic_mode = 1;
     ticks(300);
@@ -1290,6 +1331,29 @@
     offsets = {12'd0, 12'd640};
     probe_lines_expect(producers[0], offsets, "slot of the lower confidence replaced");
 
+    // Slot 0 is replaced when its confidence is the lower one.
+    producer = pc_in_row(1, 206, 13);
+    consumer = pc_in_row(3, 208, 36);
+    train(producer, pc_in_row(3, 207, 35), 12'd0);
+    for (int i = 0; i < 2; i++)
+      train(producer, consumer, 12'd192);
+    train(producer, pc_in_row(3, 209, 37), 12'd448);
+    value = random.value48();
+    l1.present[line_of(value, 12'd448)] = 1;
+    l1.present[line_of(value, 12'd192)] = 1;
+    commit_single(make_commit(producer, random.value48(), value, 12'd0));
+    ticks(16);
+    offsets = {12'd448, 12'd192, 12'd0};
+    foreach (offsets[i]) begin
+      bit seen_line = 0;
+      foreach (l1.probed[j])
+        if (l1.probed[j] == line_of(value, offsets[i]))
+          seen_line = 1;
+      if (seen_line != (offsets[i] != 12'd0))
+        bench_error($sformatf("slot 0 of the lower confidence replaced: consumer at offset %0d probed %0d", offsets[i], seen_line));
+    end
+    drain(100);
+
     // Two producers of one set, trained by both lanes of one group: each keeps its own way.
     producers[0] = pc_in_row(1, 240, 100);
     producers[1] = pc_in_row(1, 240, 101);
@@ -1731,6 +1795,49 @@
       ticks(20);
       for (int i = 0; i < 30; i++)
         matching_pair();
+    end
+
+    // Counter reads right after a core reset that cuts off a read at each core cycle of its handshake.
+    // The cut read's echo may still be on its way when CORE_RESET clears.
+    $display("registers: counter reads right after a core reset that cuts off a read");
+    for (int offset = 0; offset < 8; offset++) begin
+      ahb_op cut_read;
+      ahb_op poll;
+      bit [31:0] floor;
+
+      wait_sweep();
+      cut_read = new();
+      cut_read.address = 12'h02C;
+      ahb_queue.push_back(cut_read);
+      while (!cut_read.taken && !cut_read.done)
+        matching_pair();
+      for (int i = 0; i < offset; i++)
+        matching_pair();
+      core_rst_drive = 0;
+      for (int i = 0; i < 8; i++) begin
+        if (i == 6) begin
+          poll = new();
+          poll.address = 12'h008;
+          poll.poll_status = 1;
+          ahb_queue.push_back(poll);
+          op = new();
+          op.address = 12'h010;
+          op.gap = 0;
+          ahb_queue.push_back(op);
+        end
+        matching_pair();
+      end
+      core_rst_drive = 1;
+      while (!op.done)
+        matching_pair();
+
+      floor = model.count_at(SEARCH_MATCH, op.start_time - 2.0 * core_period);
+      $display("registers: cut %0d core cycles into the read, next read waits %0d, reads %0d, count at least %0d",
+               offset, op.waits, op.rdata, floor);
+      if (op.error || op.waits > 20 || (floor != 0 && op.rdata == 0))
+        bench_error($sformatf("COUNTER0 read right after a core reset that cut off a read gives %0d (error %0d, waits %0d), the model counted %0d",
+                              op.rdata, op.error, op.waits, floor));
+      ticks(20);
     end
     wait_sweep();
     drain(100);

@@ -20,6 +20,7 @@ class ahb_op;
   int        polls;                                // STATUS reads that showed CORE_RESET
   bit        is_reset;
   int        reset_cycles;
+  int        cut_after;                            // cycles into a data phase at which a reset starts, or -1
 
   bit        done;
   bit        taken;
@@ -43,6 +44,7 @@ class ahb_op;
     poll_status = 0;
     polls = 0;
     is_reset = 0;
+    cut_after = -1;
     done = 0;
     taken = 0;
     error = 0;
@@ -1028,7 +1030,7 @@ module l1d_prefetch_tb;
     if (address_op == null && ahb_queue.size() != 0) begin
       head = ahb_queue[0];
       if (head.is_reset) begin
-        if (data_op == null && reset_left == 0) begin
+        if ((data_op == null || (head.cut_after >= 0 && fabric_cycle >= data_op.start_cycle + head.cut_after)) && reset_left == 0) begin
           void'(ahb_queue.pop_front());
           reset_op = head;
           reset_left = head.reset_cycles;
