@@ -5,8 +5,15 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan shift is off in functional operation, so every scan flop and clock
-# gate takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# gate takes its functional input. The flow leaves scan_en free instead, so
+# that the shift paths get hold repair too.
+if {![info exists ::flow_scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only between shift and capture, at the 10 ns shift
+  # clock, so the flow does not hold its fan-out tree to the core period.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 source [file join [file dirname [info script]] l1d_prefetch.sdc]
 

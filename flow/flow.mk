@@ -31,11 +31,16 @@ $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1;
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: floorplan place ci-flow check-floorplan place-picture flow-force
+.PHONY: floorplan place cts route final gds ci-flow check-floorplan place-picture final-picture flow-force
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 place-picture: $(FLOW_BUILD)/3_place.png
+cts: $(FLOW_BUILD)/4_1_cts.odb
+route: $(FLOW_BUILD)/5_2_drt.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+final-picture: $(FLOW_BUILD)/6_final.png
 
 # FLOORPLAN STAGES
 $(FLOW_BUILD)/2_1_floorplan.inputs: $(FLOW_NETLIST) flow-force
@@ -92,6 +97,43 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_4_repair.odb
 
 $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/picture.py
 	$(PICTURE_PYTHON) flow/picture.py $(FLOW_BUILD)/3_place.def $@
+
+# CLOCK TREE
+$(FLOW_BUILD)/4_1_cts.inputs: $(FLOW_BUILD)/3_place.odb flow-force
+	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/cts.tcl flow/timing.tcl,ROUTING LAYERS|REPAIR|CLOCK TREE)
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/4_1_cts.inputs
+	@$(call flow_run,4_1_cts,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/3_place.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/cts.tcl)
+	@cat $(FLOW_REPORTS)/cts_timing.rpt
+
+# ROUTING
+$(FLOW_BUILD)/5_1_grt.inputs: $(FLOW_BUILD)/4_1_cts.odb flow-force
+	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/route.tcl flow/timing.tcl,ROUTING LAYERS|REPAIR|CLOCK TREE|ROUTING REPAIR)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.inputs
+	@$(call flow_run,5_1_grt,$(FLOW_ENV) STAGE=grt INPUT=$(FLOW_BUILD)/4_1_cts.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/route.tcl)
+	@cat $(FLOW_REPORTS)/grt_timing.rpt
+
+$(FLOW_BUILD)/5_2_drt.inputs: $(FLOW_BUILD)/5_1_grt.odb flow-force
+	@$(call flow_stamp,$@,$< flow/route.tcl,ROUTING LAYERS)
+
+$(FLOW_BUILD)/5_2_drt.odb: $(FLOW_BUILD)/5_2_drt.inputs
+	@$(call flow_run,5_2_drt,$(FLOW_ENV) STAGE=drt INPUT=$(FLOW_BUILD)/5_1_grt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/route.tcl)
+
+# FILL, FINAL VIEWS AND GDS
+$(FLOW_BUILD)/6_final.inputs: $(FLOW_BUILD)/5_2_drt.odb flow-force
+	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/finish.tcl flow/timing.tcl,FINISH)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.inputs
+	@$(call flow_run,6_final,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_2_drt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/finish.tcl)
+	@cat $(FLOW_REPORTS)/final_timing.rpt
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
+	@$(call flow_run,6_stream,$(PICTURE_PYTHON) flow/stream.py $(FLOW_BUILD)/6_final.def $@.tmp)
+	mv $@.tmp $@
+
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.py
+	$(PICTURE_PYTHON) flow/picture.py $(FLOW_BUILD)/6_final.def $@
 
 # CHECKS
 # CI places through global placement, scan stitching and legalization, then

@@ -93,8 +93,9 @@ set max_routing_layer M7
 set min_clock_layer M4
 set grt_adjustment 0.25           ;# the kit's global route derating
 
-# The router spent twenty minutes on its last few hundred overflows, so the
-# estimate after placement stops after ten rounds.
+# The router spent twenty minutes on its last few hundred overflows at the
+# first placement, so it stops after ten rounds. Overflow left then stops
+# the stage.
 set grt_congestion_iterations 10
 
 # PLACEMENT
@@ -130,6 +131,43 @@ set trial_gate_fraction 0.05      ;# placed SS setup WNS within 5% of the period
 # M5 and by 8% on M6 and M7, with resistance unchanged.
 set update_cap_scale {M1 1.12 M2 1.12 M3 1.12 M4 1.12 M5 1.12 M6 1.08 M7 1.08}
 
+# CLOCK TREE
+# BUFx12f buffers with BUFx16f leaves in two clustering levels, and an M5
+# wire estimate. Of the trees tried on the placed netlist, this one held every
+# register within 43 ps of the mean arrival at SS before repair (sd 15 ps);
+# one clustering level with BUFx12f leaves spread them over 150 ps. The
+# SRAMs' clock pins are hung on the register tree after it is built.
+set cts_options {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_L -sink_clustering_levels 2 -repair_clock_nets}
+set cts_buffer_input A
+set cts_buffer_output Y
+set sram_buffer_gap 2.5          ;# from the SRAM's pin edge, past its halo
+set sram_clock_pin clk
+set sram_clock_net core_clk
+set sram_count 9
+
+# Repair after the tree holds the margins below at both corners. The SRAM
+# inputs need 50 ps of hold at every corner, which the Liberty hold arcs give.
+set hold_margin 10.0
+
+# ROUTING REPAIR
+# Hold repair on global route wires may also use the kit's hold buffers
+# (HBnxp67), which the xp bar above leaves out. With BUFx2 alone, repair
+# after the tree stopped at -66 ps on inputs from the L2 pins (RSZ-0064);
+# with them the same database closed hold at both corners.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# The fakerams ship no layout and stand in the GDS as empty cells.
+set gds_black_boxes {^fakeram}
+
 # EXPERIMENTS
 # A file named by FLOW_SETTINGS_EXTRA is read last and overrides the above.
 if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
@@ -160,8 +198,10 @@ proc read_timing_views {} {
 }
 
 # A constraint that matches nothing only warns in OpenSTA, so the warnings
-# are collected and turned into one error.
+# are collected and turned into one error. The flow times scan_en like any
+# input, so that repair sees the shift paths as well as the functional ones.
 proc read_constraints {sdc} {
+  set ::flow_scan_en_free 1
   utl::teeStringBegin
   set code [catch {read_sdc $sdc} message]
   set log [utl::teeStringEnd]

@@ -41,16 +41,21 @@ def outline_for(figures, target, arm):
 def main():
     from openroad import Design, Tech
 
-    if len(sys.argv) != 2:
-        sys.exit("usage: openroad -python utilization.py DATABASE.odb")
+    arguments = sys.argv[1:]
+    report_only = arguments[:1] == ["--report"]
+    if report_only:
+        arguments = arguments[1:]
+    if len(arguments) != 1:
+        sys.exit("usage: openroad -python utilization.py [--report] DATABASE.odb")
     tech = Tech()
     design = Design(tech)
     flow = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
     design.evalTclString(f"source {flow}/settings.tcl")
-    design.readDb(sys.argv[1])
+    design.readDb(arguments[0])
     figures = measure(design.getBlock())
 
     target = float(design.evalTclString("set ::utilization_target"))
+    tolerance = float(design.evalTclString("set ::utilization_tolerance"))
     die_width = float(design.evalTclString("set ::die_width"))
     notch_width = float(design.evalTclString("set ::notch_width"))
     side, notch = outline_for(figures, target, die_width - notch_width)
@@ -59,6 +64,11 @@ def main():
     print(f"L outline        {figures['outline']:10.1f} um2")
     print(f"utilization      {figures['utilization']:10.1f} %")
     print(f"outline at {target:.0f}%   {side:.1f} x {side:.1f} um with a {notch:.1f} x {notch:.1f} um notch")
+    if report_only:
+        return
+    if abs(figures["utilization"] - target) > tolerance:
+        sys.exit(f"FAIL: utilization {figures['utilization']:.1f}% is not within {tolerance:g} of {target:g}%")
+    print("PASS")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,137 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/timing.tcl
+set_thread_count $thread_count
+set reports $::env(REPORT_DIR)
+set timing_report $reports/cts_timing.rpt
+file delete $timing_report
+
+read_timing_views
+read_db $::env(INPUT)
+read_constraints $::env(SDC_FILE)
+set_layer_parasitics
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would put the nine SRAMs on a macro tree of their own,
+# clocked well ahead of the registers around them. Their clock pins are taken
+# off the net here and hung on the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getName] ne $sram_clock_net} {
+    utl::error FLW 20 "[$inst getName]/$sram_clock_pin is not on $sram_clock_net"
+  }
+  $pin disconnect
+  lappend sram_clocks $inst
+}
+if {[llength $sram_clocks] != $sram_count} {
+  utl::error FLW 21 "found [llength $sram_clocks] SRAMs, expected $sram_count"
+}
+
+# CLOCK TREES
+# Both clocks get their own tree, with the wires estimated on M5, where the
+# tree is routed.
+clock_tree_synthesis {*}$cts_options
+
+# Each SRAM is clocked from the leaf buffer of the core_clk tree, ahead of any
+# clock gate, that lies nearest its clock pin and clocks registers.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_leaf_*_$sram_clock_net*" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm $cts_buffer_output] getNet]
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK" && [regexp {^S?DF} [$master getName]]} {
+      lappend leaves [list $net $inst]
+      break
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 22 "no register leaf buffers of $sram_clock_net found"
+}
+set dbu [$block getDbUnitsPerMicron]
+set hung {}
+set index 0
+foreach inst $sram_clocks {
+  set pin [$inst findITerm $sram_clock_pin]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+
+  # The SRAM gets a buffer of its own, a twin of that leaf buffer on the same
+  # feed, beside its clock pin. Hung on the leaf net itself, it came 40 to
+  # 100 ps after the registers, since the leaf then drives its wire too.
+  set feed [[$best findITerm $cts_buffer_input] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm $cts_buffer_input] connect $feed
+  [$buffer findITerm $cts_buffer_output] connect $net
+  $pin connect $net
+  set macro_box [$inst getBBox]
+  set width [[$best getMaster] getWidth]
+  set gap [expr {int($sram_buffer_gap * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend hung [format "%s %s %s %.1f" [$inst getName] [$buffer getName] [$feed getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+set channel [open $reports/sram_clocks.rpt w]
+puts $channel "# sram buffer feed_net leaf_distance_um"
+puts $channel [join $hung \n]
+close $channel
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, which the SDC
+# finds only once the tree is built, so it is read again here.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_timing_summary "clock tree, before repair" $timing_report
+
+repair_design -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization \
+  {*}$repair_timing_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_utilization $repair_max_utilization {*}$repair_timing_options
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary "clock tree, after repair" $timing_report
+report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/cts_setup_ss.rpt
+report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_ff.rpt
+report_clock_min_period
+utl::redirectFileBegin $reports/cts_skew.rpt
+report_clock_skew -setup
+report_clock_skew -hold
+utl::redirectFileEnd
+
+write_stage $::env(OUTPUT)
