@@ -92,10 +92,13 @@ Found during design
 ==== ================================================================ ======================================================================== ==========================================
 id   failing case                                                     fix                                                                      covered by
 ==== ================================================================ ======================================================================== ==========================================
-D1   After a core reset of the minimum 8 cycles, the echo of a read   A handshake starts only when the echo equals the request bit.            reasoning only: bench ``test=registers``
-     that the reset cut off can still be in the fabric synchronizer                                                                            reads 4 to 11 fabric cycles after the flag
-     when the flag clears, and ends the next read at once with an                                                                              clears, but passes on the old RTL too,
-     earlier snapshot. (serious)                                                                                                               since its clock phases keep the margin
+D1   A core reset cuts off a counter read, and the echo of that read  A handshake starts only when the echo equals the request bit.            bench runs with resets of the minimum
+     can still be in the fabric synchronizer when the flag clears, so                                                                          length never reach the step. It is reached
+     it ends the next read at once with an earlier snapshot. At the                                                                            only by core resets of 5 cycles or fewer
+     clock periods of the specification this takes a reset shorter                                                                             or fabric resets of 4 or fewer; a 3-cycle
+     than the interface allows. (minor)                                                                                                        fabric reset fails on the RTL before the
+                                                                                                                                               fix (not a bench case, since it breaks the
+                                                                                                                                               reset rule). Mutant 6 in the step survives.
 ==== ================================================================ ======================================================================== ==========================================
 
 Not taken

@@ -31,7 +31,7 @@ $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1;
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: floorplan place cts route final gds ci-flow check-floorplan place-picture final-picture flow-force
+.PHONY: floorplan place cts route final gds views ci-flow check-floorplan place-picture final-picture flow-force
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -131,6 +131,15 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.inputs
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
 	@$(call flow_run,6_stream,$(PICTURE_PYTHON) flow/stream.py $(FLOW_BUILD)/6_final.def $@.tmp)
 	mv $@.tmp $@
+
+# HAND-OFF VIEWS
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEW_CORNERS = ss tt ff
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l1d_prefetch_$(corner).lib)
+
+$(VIEWS_DIR)/l1d_prefetch_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl
+	@$(call flow_run,views_$*,FINAL=$(FLOW_BUILD)/6_final VIEWS_DIR=$(VIEWS_DIR) CORNER=$* SDC_FILE=$(FLOW_SDC) $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.py
 	$(PICTURE_PYTHON) flow/picture.py $(FLOW_BUILD)/6_final.def $@

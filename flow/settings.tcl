@@ -159,6 +159,8 @@ set hold_margin 10.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # FINISH
+# Hand-off timing models are written at three corners, one a session.
+set view_corner_suffix {ss SS tt TT ff FF}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set cell_gds [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \

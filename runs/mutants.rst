@@ -14,4 +14,6 @@ Commit 70a0ca9 added the settling step of the counter read (design review D1), w
     note: survivor 106 (control): rtl/pair_table.sv:542: u_pair_table.gen_lane[1].write_load stuck at 1
 
 - 106 is the load enable of lane 1's write-stage registers, which are read only when their valid flags are set, and those load in the same cycle. Reading the RTL, it changes no output; the proof did not finish, so it stays a survivor.
-- 6 sits in the settling step, which no bench run reaches: every counter read of the bench starts with the echo equal to the request bit. 108 was of the same kind. Both need a case that starts a read with a stale echo, for example right after a fabric reset alone while the core's echo is still 1, which the bench does not yet have.
+- 6 sits in the settling step, which no bench run reaches. The bench now reads counters in the first cycle after fabric resets of 8 cycles (with the core still echoing, and with a read cut off 0 to 4 cycles in) and after core resets of 8 cycles that cut off a read at offsets 0 to 7. None of them reaches the step: with a private print in a copy of the RTL, it was reached only with fabric resets of 4 cycles or fewer or core resets of 5 or fewer, and always with the request bit at 0, where mutant 6 changes nothing. A fabric reset of 3 cycles fails on the RTL before the settling step was added (COUNTER3 read as 829, COUNTER0's count, against 414). That reset breaks the interface's rule of 8 cycles, so it is not a bench case, and 6 stays a survivor. 108 was of the same kind.
+
+Mutant run of commit f01412d's bench (the three new cases in): 29 of 30 caught over all modules, 19 of 20 in control logic with one proved equivalent; survivors 6 and 106 as above.

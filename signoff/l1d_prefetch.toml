@@ -84,3 +84,9 @@ scheme = "qualified"
 from = ["u_prefetch_regs.snapshot"]
 to = ["u_prefetch_regs.ahb_hrdata"]
 reason = "the snapshot holds until the next request; the read data takes it when the synchronized echo equals the request bit"
+
+# POWER AND IR DROP
+# The specification takes each SRAM as 3 mW for the IR analysis.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_64x256 = 3.0

@@ -1,0 +1,39 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $thread_count
+set final $::env(FINAL)
+set views $::env(VIEWS_DIR)
+set corner $::env(CORNER)
+file mkdir $views
+
+# ONE CORNER A SESSION
+# With several corners loaded, the fast view gets the slow clock-to-output
+# and hides hold misses at the top level.
+set suffix [dict get $view_corner_suffix $corner]
+foreach vt $vt_flavors {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${suffix}_nldm_2\[12\]????.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_db $final.odb
+read_spef $final.spef
+
+# The timing model is of functional mode, with the SDC's port driving cell
+# and loads in its arcs.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# Corner-independent views go with the slow corner's session.
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog $views/$design.v
+  file copy -force $final.spef $views/$design.spef
+  file copy -force $final.gds $views/$design.gds
+  foreach sdc [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
+    file copy -force $sdc $views
+  }
+}
