@@ -870,6 +870,7 @@ module l1d_prefetch_tb;
   bit      fabric_sync2;
   bit      fabric_ever_reset;
   bit      fabric_edge_reset;
+  int      fabric_reset_run;                       // fabric cycles in reset, counted until the first reset has acted
   int      reset_left;
   ahb_op   reset_op;
   longint  last_release;
@@ -1003,8 +1004,11 @@ module l1d_prefetch_tb;
       address_op = null;
     end
 
+    // As on the core side, the AHB outputs are judged once the first reset has surely acted.
     if (fabric_edge_reset) begin
-      fabric_ever_reset = 1;
+      fabric_reset_run++;
+      if (fabric_reset_run >= 4)
+        fabric_ever_reset = 1;
       reg_enable = 0;
       reg_gap = 0;
       reg_limit = 4'd8;
@@ -1151,6 +1155,7 @@ module l1d_prefetch_tb;
     fabric_sync1 = 1;
     fabric_sync2 = 1;
     fabric_ever_reset = 0;
+    fabric_reset_run = 0;
     fabric_edge_reset = 0;
     reset_left = 0;
     last_release = -100;

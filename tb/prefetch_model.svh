@@ -73,6 +73,7 @@ class prefetch_model;
   string     errors [$];
   bit [31:0] count [8];
   bit        ever_reset;
+  int        reset_run;                            // core cycles in reset, counted until the first reset has acted
 
   realtime   history_time [256];
   bit [31:0] history_count [256][8];
@@ -151,6 +152,7 @@ class prefetch_model;
     cycle_now = 0;
     promote_bound = 200;
     ever_reset = 0;
+    reset_run = 0;
     history_next = 0;
     writes_skipped = 0;
     reads_forwarded = 0;
@@ -216,7 +218,6 @@ class prefetch_model;
     expect_out = '0;
     demand_hit_pipe = 0;
     demand_entry_pipe = 0;
-    ever_reset = 1;
   endfunction
 
   // QUERIES
@@ -455,11 +456,18 @@ class prefetch_model;
     inval_outcome = 0;
     inval_entry_seen = -1;
 
+    // Outputs are judged only once the first reset has surely acted. The block's
+    // own synchronizer can start in either state, so the bench's copy of it may
+    // run up to two cycles ahead, and the synchronous clear takes one more.
     if (in_reset) begin
       reset();
+      reset_run++;
+      if (reset_run >= 4)
+        ever_reset = 1;
       note_history(edge_time);
       return;
     end
+    reset_run = 0;
 
     // WINDOW SEARCH AND WRITES
     lookup_on = enable && sweep_left == 0;
