@@ -6,7 +6,7 @@ The block is hardened once and placed in every core beside the L1D tag and MSHR 
 Views
 -----
 
-The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF (each written in a session of its own), the final netlist, SPEF and the SDC of both modes. None is built yet: the flow ends at placement, and the views follow routing.
+The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF, the final netlist, SPEF and the SDC of both modes. ``make views`` writes them into ``build/l1d_prefetch/views`` from the final database, each timing model in an OpenROAD session with only its own corner loaded, since with several corners the fast model gets the slow clock-to-output. The models are of functional mode and keep the SDC's BUFx4 port driver and 4 fF loads in their arcs. The SDCs read ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets count from. No view has been built from a routed database yet.
 
 Outline and pins
 ----------------

@@ -17,7 +17,7 @@ The flow now reads the functional SDC with ``scan_en`` free, so that repair sees
 
 ``scan_en`` changes only between shift and capture at the 10 ns shift clock, so the flow drops its setup (sign-off still reads it with the shift SDC). Placement then repaired to -2.3 ps at SS (-55.2 ps with the late update's wire capacitance), against -3.4 ps at the trial placement P2.
 
-SRAM clocks (R3)
+SRAM clocks (R2)
 ----------------
 
 The tree builder puts clock gates and macros on a tree of their own. The first SRAM hook-up took the nearest leaf whose name carried ``core_clk``, which was a leaf of that gate tree, and three SRAMs shared one leaf 53 to 65 um away. The buffer SRAM was then clocked 93 ps after the flops that feed it, and 2,718 hold buffers left its write data 83 ps short at FF::

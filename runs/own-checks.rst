@@ -42,3 +42,15 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - bench
      - hand-made copies of four earlier mutant survivors
      - duplicates fails at cycle 629, training at 2455, backpressure at 3553, core_reset at 2266 and 3284
+   * - scan shift simulation (``scripts/scan_shift.py``), which holds the chain list to the netlist written
+       from the database and shifts a pseudo-random stream through every chain in Icarus
+     - the placed netlist with the SI nets of two flops (chain 2 position 100, chain 7 position 300) swapped,
+       and the chain list without the last flop of chain 5 (both made by ``tests/cases/scan_shift_bad.sh``)
+     - ``SCAN SHIFT FAIL`` and exit 1 both times. The swapped SI drivers are reported and chains 2 and 7 return
+       441 and 336 of 674 bits wrong. The short list leaves one flop in no chain, and chain 5 returns 339 of 675 wrong.
+   * - port-register clock arrival (``scripts/port_clock.tcl``)
+     - the tree database of the one-level clock tree with BUFx12f leaves (clock tree record), whose registers spread over 150 ps
+     - see the run record below; ``PORT CLOCK FAIL``, exit 1
+   * - utilization of the L (``scripts/utilization.py``)
+     - the floor plan database read with a target of 40% (a settings file that sets ``utilization_target``)
+     - ``FAIL: utilization 53.2% is not within 2 of 40%``, exit 1
