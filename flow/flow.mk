@@ -138,7 +138,7 @@ VIEW_CORNERS = ss tt ff
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l1d_prefetch_$(corner).lib)
 
-$(VIEWS_DIR)/l1d_prefetch_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl
+$(VIEWS_DIR)/l1d_prefetch_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl flow/corners.tcl
 	@$(call flow_run,views_$*,FINAL=$(FLOW_BUILD)/6_final VIEWS_DIR=$(VIEWS_DIR) CORNER=$* SDC_FILE=$(FLOW_SDC) $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.py

@@ -69,8 +69,9 @@ switch $stage {
 
   drt {
     # DETAILED ROUTE
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-      -output_drc $reports/drt_violations.rpt -drc_report_iter_step 10 -save_guide_updates -verbose 1
+    # The layers come from set_routing_layers above.
+    detailed_route -output_drc $reports/drt_violations.rpt -drc_report_iter_step 10 \
+      -save_guide_updates -verbose 1
     write_stage $::env(OUTPUT)
   }
 

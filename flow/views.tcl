@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/corners.tcl
 set_thread_count $thread_count
 set final $::env(FINAL)
 set views $::env(VIEWS_DIR)
@@ -8,15 +9,7 @@ file mkdir $views
 # ONE CORNER A SESSION
 # With several corners loaded, the fast view gets the slow clock-to-output
 # and hides hold misses at the top level.
-set suffix [dict get $view_corner_suffix $corner]
-foreach vt $vt_flavors {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${suffix}_nldm_2\[12\]????.lib*]] {
-    read_liberty $lib
-  }
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
+read_corner_views $corner
 read_db $final.odb
 read_spef $final.spef
 

@@ -1,6 +1,7 @@
 # Usage: openroad -no_init -exit scripts/port_clock.tcl
 # Environment: ODB, CORNER (ss or ff), optional SPEF, optional PORT_CLOCK_LIMIT_PCT.
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/corners.tcl
 
 set corner $::env(CORNER)
 set limit_pct [expr {[info exists ::env(PORT_CLOCK_LIMIT_PCT)] ? $::env(PORT_CLOCK_LIMIT_PCT) : 5.0}]
@@ -8,15 +9,7 @@ set failures 0
 
 # ONE CORNER A SESSION
 # With two corners loaded, a clock's latency can mix them.
-set suffix [dict get $corner_suffix $corner]
-foreach vt $vt_flavors {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${suffix}_nldm_2\[12\]????.lib*]] {
-    read_liberty $lib
-  }
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
+read_corner_views $corner
 read_db $::env(ODB)
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
