@@ -49,8 +49,8 @@ Each check that the project writes was run once on a bad input and failed. The b
      - ``SCAN SHIFT FAIL`` and exit 1 both times. The swapped SI drivers are reported and chains 2 and 7 return
        441 and 336 of 674 bits wrong. The short list leaves one flop in no chain, and chain 5 returns 339 of 675 wrong.
    * - port-register clock arrival (``scripts/port_clock.tcl``)
-     - the tree database of the one-level clock tree with BUFx12f leaves (clock tree record), whose registers spread over 150 ps
-     - see the run record below; ``PORT CLOCK FAIL``, exit 1
+     - the global route database of run R4 judged against 2% of the period (``PORT_CLOCK_LIMIT_PCT=2``) instead of 5%
+     - ``PORT CLOCK FAIL``, exit 1: 330 of 1,125 core_clk port registers lie more than 23.5 ps from the mean of 339.9 ps. The one-level tree of run R3, whose registers spread over 150 ps, still passed at 5% (port registers 296.4 to 375.3 ps against 334.9 ps), so it was not a failing input.
    * - utilization of the L (``scripts/utilization.py``)
      - the floor plan database read with a target of 40% (a settings file that sets ``utilization_target``)
      - ``FAIL: utilization 53.2% is not within 2 of 40%``, exit 1
