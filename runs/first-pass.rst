@@ -33,4 +33,13 @@ Failed or unchecked
 - The first detailed route stopped at once: ``[ERROR DRT-0509] -bottom_routing_layer is deprecated``. The layers come from set_routing_layers, and the stage was started again.
 - Because the stage stamp of global route covers the whole routing script, that edit restarted global route too. It was stopped, its stamp was written for the new script (whose global route part is the same), and the global route database of R4 was kept. Its log was overwritten by the stopped start. The timing lines above are the stage's own report, rewritten from its printed output.
 - The port-register clock check was run on the global route database of R4 only, at SS with placement wire estimates: 1,125 core_clk port registers between 299.8 and 379.1 ps against a mean of 339.9 ps over 9,149 flops (limit 58.8 ps), and fabric_clk between 126.7 and 132.3 ps against 129.8 ps, so it passes. Five clock gates on port paths are listed and not judged: the two output-stage gates of the promote port (188 and 190 ps) and of the probe port (253 and 254 ps) against the core_clk mean of 339.9 ps, and the AHB read gate (60.7 ps against 129.8 ps). FF was not run.
-- Detailed route of R4 started again at 18:05 on 8 threads. Its first pass reached 90% after 67 minutes with 35,647 violations and 24 GB of memory; the router's later passes had not run when this record was written. Nothing after it has run: fill, extraction, the routed timing, the GDS, the whole sign-off run, power and IR drop.
+- Detailed route of R4 started again at 18:05 on 8 threads. Its first pass took 75 minutes (9.5 hours of CPU, 26 GB at peak) and ended with 45,387 violations, 914 mm of wire and 1.03 million vias, half of them between M2 and M3::
+
+      Completing 90% with 35647 violations.
+      elapsed time = 01:07:12, memory = 24030.24 (MB).
+      Completing 100% with 45387 violations.
+      Total wire length on LAYER M2 = 150529 um.
+      Total wire length on LAYER M3 = 257145 um.
+       M2     526668
+
+  The second pass had started when this record was written, and the run ends with the session. A route of this length does not fit beside a whole sign-off run in one session, so the next run needs the router's time cut first: the markers by layer and place, and the global route's layer adjustments, are the first things to read. Nothing after it has run: fill, extraction, the routed timing, the GDS, the whole sign-off run, power and IR drop.

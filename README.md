@@ -33,7 +33,7 @@ The design is **not signed off**. The flow is written from synthesis through clo
 
 Closed: the specification and its review, the Murphi models, the reference model, the full RTL at WINDOW_ENTRIES = 38, the twelve bench runs with coverage in CI, the four-state reset check, the flow to GDS as scripts, the crossings, scan and unread-input entries of the sign-off configuration, and the own checks of `make signoff` (scan shift simulation, port-register clock arrival, utilization of the L, SLVT share, four-state reset check).
 
-Open: the routed database (the first detailed route, at 90% of its first pass after 67 minutes with 35,647 violations and 24 GB, had not finished), its GDS and layout picture, and the whole sign-off run in both modes; power and IR drop; the signoff/pending list; the setup miss at the buffer tags' clock gates (an enable that reaches a gate clocked about 150 ps before the registers behind it) and hold on scan paths between the queue and the table at FF, both for the ECO stage on the routed database; the 30 ps setup margin for the late update; the hand-off views; RTL freeze (not declared: the clock-gate miss may call for an RTL change); mutant survivors 6 (reached only by resets shorter than the interface allows) and 106; the late kit update's ECO. Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
+Open: the routed database (the first detailed route ended its first pass after 75 minutes with 45,387 violations and had not finished), its GDS and layout picture, and the whole sign-off run in both modes; power and IR drop; the signoff/pending list; the setup miss at the buffer tags' clock gates (an enable that reaches a gate clocked about 150 ps before the registers behind it) and hold on scan paths between the queue and the table at FF, both for the ECO stage on the routed database; the 30 ps setup margin for the late update; the hand-off views; RTL freeze (not declared: the clock-gate miss may call for an RTL change); mutant survivors 6 (reached only by resets shorter than the interface allows) and 106; the late kit update's ECO. Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
 ## Tools
 
