@@ -31,7 +31,7 @@ The design is **not signed off**. The flow is written from synthesis through clo
 
 `signoff` on the netlist after global route of R4 (`--only size,structure,crossings,equiv,rtl,gatesim`): size, structure, crossings, equiv and rtl pass; gatesim passes 24 of 24 with the bench of `8671076`. Detailed routing leaves the netlist as it is, apart from fill.
 
-Closed: the specification and its review, the Murphi models, the reference model, the full RTL at WINDOW_ENTRIES = 38, the twelve bench runs with coverage in CI, the four-state reset check, the flow to GDS as scripts, the crossings, scan and unread-input entries of the sign-off configuration, and the own checks of `make signoff` (scan shift simulation, port-register clock arrival, utilization of the L, SLVT share, four-state reset check).
+Closed: the specification and its review, the Murphi models, the reference model, the full RTL at WINDOW_ENTRIES = 38, the twelve bench runs with coverage in CI, the four-state reset check, the flow through global route with repair (detailed route, finish and GDS are written but have not yet run to their end), the crossings, scan and unread-input entries of the sign-off configuration, and the own checks of `make signoff` (scan shift simulation, port-register clock arrival, utilization of the L, SLVT share, four-state reset check), each seen to fail once; none has yet run on a routed database.
 
 Open: the routed database (the first detailed route ended its first pass after 75 minutes with 45,387 violations and had not finished), its GDS and layout picture, and the whole sign-off run in both modes; power and IR drop; the signoff/pending list; the setup miss at the buffer tags' clock gates (an enable that reaches a gate clocked about 150 ps before the registers behind it) and hold on scan paths between the queue and the table at FF, both for the ECO stage on the routed database; the 30 ps setup margin for the late update; the hand-off views; RTL freeze (not declared: the clock-gate miss may call for an RTL change); mutant survivors 6 (reached only by resets shorter than the interface allows) and 106; the late kit update's ECO. Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
