@@ -221,13 +221,13 @@ finish         fill, database, DEF, netlist, extraction and SPEF, timing at SS a
 ============== ========================================================================================
 
 Clock trees
-    Each clock gets its own tree, built with BUFx12f buffers (BUFx16f at the root) and its wires estimated with the M5 values, since the kit's average clock wire is three times as resistive. The tree builder would put the nine SRAMs on a macro tree of their own, clocked apart from the registers around them. Their clock pins are therefore taken off ``core_clk`` before the tree is built. Each SRAM then gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer of registers on that leaf's feed net, so that it is clocked with its neighbours. The SDC is read again once the tree is built, so that the port budgets count from the mean arrival at the registers. Port registers must sit within 5% of the period of that mean (59 ps for ``core_clk``, 125 ps for ``fabric_clk``), at SS and at FF.
+    Each clock gets its own tree, built with BUFx12f and BUFx16f buffers, BUFx16f leaves in two clustering levels, and its wires estimated with the M5 values, since the kit's average clock wire is three times as resistive. The tree builder would put the nine SRAMs on a macro tree of their own, clocked apart from the registers around them. Their clock pins are therefore taken off ``core_clk`` before the tree is built. Each SRAM then gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer of registers on that leaf's feed net, so that it is clocked with its neighbours. The SDC is read again once the tree is built, so that the port budgets count from the mean arrival at the registers. Port registers must sit within 5% of the period of that mean (59 ps for ``core_clk``, 125 ps for ``fabric_clk``), at SS and at FF.
 
 Scan enable in the flow
     The flow reads the functional SDC with ``scan_en`` left free, so that repair also sees the shift paths and fixes their hold. Its setup is not held to the core period, because ``scan_en`` changes only between shift and capture at the 10 ns shift clock. Sign-off reads the same SDC with ``scan_en`` held low, and the shift SDC with it held high.
 
 Repair margins
-    Setup is repaired to zero slack and hold to 10 ps at FF, after the tree and again on global route wires. The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry.
+    Setup is repaired to zero slack and hold to 10 ps, after the tree and again on global route wires. The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. The 30 ps setup margin for the update is not yet held by the flow.
 
 Sizes and margins
 -----------------
