@@ -26,6 +26,7 @@ write_verilog [file rootname $output].v
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $output].spef
 foreach corner $corners {

@@ -31,13 +31,14 @@ $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1;
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: floorplan place cts route final gds views ci-flow check-floorplan place-picture final-picture flow-force
+.PHONY: floorplan place cts route route-repair final gds views ci-flow check-floorplan place-picture final-picture flow-force
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 place-picture: $(FLOW_BUILD)/3_place.png
 cts: $(FLOW_BUILD)/4_1_cts.odb
 route: $(FLOW_BUILD)/5_2_drt.odb
+route-repair: $(FLOW_BUILD)/5_3_repair.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
@@ -115,17 +116,24 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.inputs
 	@cat $(FLOW_REPORTS)/grt_timing.rpt
 
 $(FLOW_BUILD)/5_2_drt.inputs: $(FLOW_BUILD)/5_1_grt.odb flow-force
-	@$(call flow_stamp,$@,$< flow/route.tcl,ROUTING LAYERS)
+	@$(call flow_stamp,$@,$< flow/detail_route.tcl,ROUTING LAYERS|DETAILED ROUTE)
 
 $(FLOW_BUILD)/5_2_drt.odb: $(FLOW_BUILD)/5_2_drt.inputs
-	@$(call flow_run,5_2_drt,$(FLOW_ENV) STAGE=drt INPUT=$(FLOW_BUILD)/5_1_grt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/route.tcl)
+	@$(call flow_run,5_2_drt,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_1_grt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/detail_route.tcl)
+
+$(FLOW_BUILD)/5_3_repair.inputs: $(FLOW_BUILD)/5_2_drt.odb flow-force
+	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/route_repair.tcl flow/timing.tcl,ROUTING LAYERS|REPAIR|ROUTING REPAIR|DETAILED ROUTE)
+
+$(FLOW_BUILD)/5_3_repair.odb: $(FLOW_BUILD)/5_3_repair.inputs
+	@$(call flow_run,5_3_repair,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_2_drt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/route_repair.tcl)
+	@cat $(FLOW_REPORTS)/route_repair_timing.rpt
 
 # FILL, FINAL VIEWS AND GDS
-$(FLOW_BUILD)/6_final.inputs: $(FLOW_BUILD)/5_2_drt.odb flow-force
+$(FLOW_BUILD)/6_final.inputs: $(FLOW_BUILD)/5_3_repair.odb flow-force
 	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/finish.tcl flow/timing.tcl,FINISH)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.inputs
-	@$(call flow_run,6_final,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_2_drt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/finish.tcl)
+	@$(call flow_run,6_final,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_3_repair.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/finish.tcl)
 	@cat $(FLOW_REPORTS)/final_timing.rpt
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py

@@ -158,6 +158,11 @@ set hold_margin 10.0
 # with them the same database closed hold at both corners.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# DETAILED ROUTE
+# The router's first pass took 75 minutes on 8 threads, so it gets 12 of the
+# machine's 15. Its result depends on the thread count, which stays fixed.
+set drt_thread_count 12
+
 # FINISH
 # Hand-off timing models are written at three corners, one a session.
 set view_corner_suffix {ss SS tt TT ff FF}
