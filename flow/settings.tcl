@@ -163,6 +163,13 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # machine's 15. Its result depends on the thread count, which stays fixed.
 set drt_thread_count 12
 
+# The router's second pass was on course for 55 minutes and still had 42,751
+# violations half-way through, so a converged route does not fit beside
+# a whole sign-off run in one session. Until the congestion behind the first
+# pass's 52,079 markers is cured, the router stops after its first pass and
+# the markers that it leaves stand as listed misses.
+set drt_end_iteration 1
+
 # FINISH
 # Hand-off timing models are written at three corners, one a session.
 set view_corner_suffix {ss SS tt TT ff FF}

@@ -56,7 +56,7 @@ It runs the bench through `signoff` (lock, design, bench, goals and coverage) an
 |---|---|
 | `make synth` | synthesis into `build/l1d_prefetch/1_synth.v`, with cells by unit and the SLVT share |
 | `make place` | floor plan, scan, grid, placement, stitching and repair at SS and FF, with timing reports |
-| `make cts`, `make route`, `make final`, `make gds` | clock tree, global and detailed route, fill and final views, GDS |
+| `make cts`, `make route`, `make route-repair`, `make final`, `make gds` | clock tree, global and detailed route, repair on the extracted routed wires, fill and final views, GDS |
 | `make views` | timing models at SS, TT and FF (one corner a session), abstract LEF, netlist, SPEF, GDS and SDCs |
 | `make signoff` | rebuild to GDS, the whole `signoff run` and every own check (hours, outside CI) |
 | `make model` | the two Murphi models (about three minutes) |
