@@ -121,6 +121,8 @@ $(FLOW_BUILD)/5_2_drt.inputs: $(FLOW_BUILD)/5_1_grt.odb flow-force
 $(FLOW_BUILD)/5_2_drt.odb: $(FLOW_BUILD)/5_2_drt.inputs
 	@$(call flow_run,5_2_drt,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_1_grt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
+# The repair on routed wires is a stage of its own, which the finish stage
+# does not read yet: its own route pass costs as much as the router's first.
 $(FLOW_BUILD)/5_3_repair.inputs: $(FLOW_BUILD)/5_2_drt.odb flow-force
 	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/route_repair.tcl flow/timing.tcl,ROUTING LAYERS|REPAIR|ROUTING REPAIR|DETAILED ROUTE)
 
@@ -129,16 +131,16 @@ $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_BUILD)/5_3_repair.inputs
 	@cat $(FLOW_REPORTS)/route_repair_timing.rpt
 
 # FILL, FINAL VIEWS AND GDS
-$(FLOW_BUILD)/6_final.inputs: $(FLOW_BUILD)/5_3_repair.odb flow-force
+$(FLOW_BUILD)/6_final.inputs: $(FLOW_BUILD)/5_2_drt.odb flow-force
 	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/finish.tcl flow/timing.tcl,FINISH)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.inputs
-	@$(call flow_run,6_final,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_3_repair.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/finish.tcl)
+	@$(call flow_run,6_final,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_2_drt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/finish.tcl)
 	@cat $(FLOW_REPORTS)/final_timing.rpt
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
-	@$(call flow_run,6_stream,$(PICTURE_PYTHON) flow/stream.py $(FLOW_BUILD)/6_final.def $@.tmp)
-	mv $@.tmp $@
+	@$(call flow_run,6_stream,$(PICTURE_PYTHON) flow/stream.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.part.gds)
+	mv $(FLOW_BUILD)/6_final.part.gds $@
 
 # HAND-OFF VIEWS
 VIEWS_DIR = $(FLOW_BUILD)/views

@@ -78,7 +78,7 @@ puts $channel "repair: [llength $changed] cells added or resized, [dict size $ne
 close $channel
 
 if {[llength $changed] > 0} {
-  detailed_route -output_drc $reports/route_repair_violations.rpt -droute_end_iter $drt_end_iteration \
+  detailed_route -output_drc $reports/route_repair_violations.rpt -droute_end_iter $repair_drt_end_iteration \
     -verbose 1
 }
 write_stage $output

@@ -164,16 +164,22 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set drt_thread_count 12
 
 # The router's second pass was on course for 55 minutes and still had 42,751
-# violations half-way through, so a converged route does not fit beside
-# a whole sign-off run in one session. Until the congestion behind the first
-# pass's 52,079 markers is cured, the router stops after its first pass and
-# the markers that it leaves stand as listed misses.
+# violations half-way through, so a converged route does not fit beside a
+# whole sign-off run in one session. Until the congestion behind the first
+# pass's 52,079 markers is cured, the router stops after its second pass
+# (iterations 0 and 1), and the markers that it leaves stand as listed misses.
+# The route after repair runs one pass only: it routes the touched nets and
+# leaves the rest as they are.
 set drt_end_iteration 1
+set repair_drt_end_iteration 0
 
 # FINISH
 # Hand-off timing models are written at three corners, one a session.
 set view_corner_suffix {ss SS tt TT ff FF}
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler must match the implant of the cells on either side, so every
+# flavour has its own.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set cell_gds [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
