@@ -3,18 +3,20 @@ Runs
 
 One row a run that decided something. Timing is SS setup and FF hold in ps with placement parasitics unless the stage says otherwise; area is standard cells and taps in um2 after the stage. Records of the runs are the other files of this folder.
 
-===== ========= ================================== ============ ========== ======== ======== ========= ===== ======== =====================================
-run   commit    stage reached                      window       WNS        TNS      hold     overflow  DRC   area     record
-===== ========= ================================== ============ ========== ======== ======== ========= ===== ======== =====================================
-S1    (tree)    synthesis                          32           -109       -132,489 -14      -         -     7,369    synthesis-first
-S2    (tree)    synthesis                          36           +159       0        -14      -         -     7,610    synthesis-first
-S3    ed5dc96   synthesis                          38           +159       0        -14      -         -     7,741    synthesis-first
-P1    (tree)    placement and repair               32 (S1)      -213.6     -280,287 -11.5    -         -     -        trial-placement
-P2    df6b195   placement and repair               38           -3.4       -6.9     -11.6    0         -     8,691    trial-placement
-R1    (tree)    placement, scan_en timed           38           -765.9     -1.31e6  -11.4    -         -     -        clock-tree
-R2    (tree)    clock tree, SRAMs on gate leaves   38           -0.1       -0.1     -83.1    -         -     -        clock-tree
-R3    (tree)    global route and repair            38           -22.1      -        -        0         -     -        clock-tree
-R4    d92a5dd   global route and repair            38           -45.0      -136.4   -15.0    0         -     -        first-pass
-===== ========= ================================== ============ ========== ======== ======== ========= ===== ======== =====================================
+===== ========= ================================== ============ ========== ======== ======== ========= ====== ======== =====================================
+run   commit    stage reached                      window       WNS        TNS      hold     overflow  DRC    area     record
+===== ========= ================================== ============ ========== ======== ======== ========= ====== ======== =====================================
+S1    (tree)    synthesis                          32           -109       -132,489 -14      -         -      7,369    synthesis-first
+S2    (tree)    synthesis                          36           +159       0        -14      -         -      7,610    synthesis-first
+S3    ed5dc96   synthesis                          38           +159       0        -14      -         -      7,741    synthesis-first
+P1    (tree)    placement and repair               32 (S1)      -213.6     -280,287 -11.5    -         -      -        trial-placement
+P2    df6b195   placement and repair               38           -3.4       -6.9     -11.6    0         -      8,691    trial-placement
+R1    (tree)    placement, scan_en timed           38           -765.9     -1.31e6  -11.4    -         -      -        clock-tree
+R2    (tree)    clock tree, SRAMs on gate leaves   38           -0.1       -0.1     -83.1    -         -      -        clock-tree
+R3    (tree)    global route and repair            38           -22.1      -        -        0         -      -        clock-tree
+R4    d92a5dd   global route and repair            38           -45.0      -136.4   -15.0    0         -      -        first-pass
+G1    (tree)    global route, heavier adjustments  38           -          -        -        left      -      -        detailed-route
+R4    36f649f   two router passes, GDS, sign-off   38           -115.4     -9,381   -32.8    0         18,930 9,490    detailed-route
+===== ========= ================================== ============ ========== ======== ======== ========= ====== ======== =====================================
 
-R1 to R4 give the last stage reached; R3 was stopped during its hold repair at global route, so only its setup figure is known. "(tree)" marks a run of the working tree before the commit that holds its scripts; its figures are kept for the decision they made, not as results.
+R1 to R3 give the last stage reached, and R4 has a row for global route and one for the routed database, whose timing is extracted and whose DRC column is the sign-off's count of router markers; R3 was stopped during its hold repair at global route, so only its setup figure is known. "(tree)" marks a run of the working tree before the commit that holds its scripts; its figures are kept for the decision they made, not as results.

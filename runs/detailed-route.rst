@@ -27,3 +27,107 @@ B       0.6 / 0.5 / 0.3 / 0.15 / 0.15 / 0.1    still in its extra rounds after 8
 ======= ===================================== ==============================================================
 
 Both took longer than the stock setting and neither was free of overflow when stopped, so the congestion is local rather than a shortage of lower-layer tracks overall. The global route of R4 with 0.25 was kept, and the router was given 12 threads in a script of its own, so that a router change no longer restarts global route. Pin access alone took 11 minutes in each of these runs.
+
+Two router passes on the global route of R4
+-------------------------------------------
+
+The router ran on 12 threads from the global route database of R4 (flow of commit ba42584, the global route and its stamp from d92a5dd). A first start with no iteration limit was stopped in its second pass, which was on course for 55 minutes and still had 42,751 violations at its half-way point. The stage was then started again with ``-droute_end_iter 1``, which runs passes 0 and 1 (the setting was first taken to mean one pass). The stage's settings comment was corrected after the run and its stamp written again for the corrected text, so the database was kept.
+
+================================ ============ ============ ==========
+router pass                      time         violations   peak memory
+================================ ============ ============ ==========
+pin access                       11 min       -            2.5 GB
+0                                45 min 50 s  52,079       26.7 GB
+1                                71 min 36 s  19,840       30.5 GB
+================================ ============ ============ ==========
+
+The stage took 7,371 s. The route has 914 mm of wire and 1.05 million vias::
+
+    [INFO DRT-0199]   Number of violations = 19840.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    506      0    339      0     19      0      8
+    EOL                  0   1181      0    567      0    440      0     75      0      4      0
+    Metal Spacing      477    481      0   2107      0    480      0     95      0      8      0
+    Recheck              5    174      0    146      0     27      0      2      0      0      0
+    Short                0   1422     80   1182     11    592     10     77      2     13      0
+    eolKeepOut           0   5040      0   1789      0   2097      0    357      0     27      0
+
+Where the markers are
+---------------------
+
+Counted in squares of 17 um from the router's marker report, the markers sit in two places. Both are areas of dense logic, away from the SRAM pin edges:
+
+- Above the south-edge table banks, at x 153 to 170 um and y 51 to 85 um (2,455 markers in two squares). This is the lookup pipeline and the queue, between the tops of the banks (y 43 um) and the notch's south inner edge (y 93 um), where the probe pins are.
+- Between the buffer SRAM and the notch's west inner edge, at x 51 to 85 um and y 68 to 136 um (about 5,900 markers). This holds the 32 buffer tags with their three compare ports and the fill and promote flops.
+
+The window in the south-west of the south arm has fewer (200 to 450 a square). Standard cells fill 41% of the core, so there is room to spread both areas. The next placement should lower the density there (cell padding or a lower target density for those units) and be judged at global route by the congestion of those squares, before the router runs again.
+
+Finish and GDS
+--------------
+
+Two faults stopped the finish on its first run, and both were mended in the flow:
+
+- ``[ERROR DPL-0050] No fillers found for RVTN``. The filler must match the implant of its neighbours, so the fill list now holds the L, R and SL fillers (364,612 placed).
+- ``RuntimeError: Cannot determine format from filename in Layout.write``. KLayout takes the format from the name, so the stream is written as ``6_final.part.gds`` and then renamed.
+
+Extracted timing of the routed database, from the finish stage's own report (``extract_parasitics`` with the platform's rules, read at each corner)::
+
+    == routed, extracted
+    ss setup wns -115.4 ps tns -9381.5 ps hold wns 13.2 ps tns 0.0 ps
+    ff setup wns 82.8 ps tns 0.0 ps hold wns -32.8 ps tns -210.7 ps
+
+Setup at SS is 70 ps worse than the global route estimate after repair (-45.0 ps). Its worst paths start at the demand lookup registers of the buffer (``lookup_line``) and end at ``answer_hit`` and ``entry_hit``, which lie in the congested square of the buffer tags. The finish report also has 1,074 pins over the 320 ps slew limit at SS, 789 of them in ``u_prefetch_buffer`` and 210 in ``u_producer_window``. The worst path passes an INVx1 and two BUFx2 that each drive 27 to 44 fF of routed wire, with slews of 220 to 316 ps (see the timing excerpt of run R4). The route repair stage, which would size these up on the extracted wires, has not run on this database, because its own route pass would cost as much as the router's first.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/l1d_prefetch.toml --record`` on the final database and GDS of this route took 2,000 s::
+
+    SIGNOFF FAIL l1d_prefetch (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, design, bench (16 of 16), coverage, mutants, gatesim (24 of 24 on the synthesized and the final netlist), size, equiv, rtl, structure, crossings (9 of 9), placement, macros, grid, power, ir, corners, parasitics, clocks (16 of 16), sdc, constrained, goals. The figures that it recorded are in ``runs/signoff.csv``.
+
+=================================== ================================================================
+figure                              value
+=================================== ================================================================
+power (workload activity, TT)       72.9 mW, of which 49.1 mW in the SRAMs
+static IR drop                      0.61% on VDD (4.3 mV), 0.59% on VSS, against 2%
+setup, func                         -115.4 ps at SS, +61.9 ps at TT, +83.9 ps at FF
+hold, func                          -1.1 ps at SS, -12.6 ps at TT, -32.8 ps at FF
+setup, shift                        -3,224 ps at SS on 3 reset endpoints
+router markers                      18,930 by the sign-off's own check, 2,998 shorts
+DRC                                 1,247 markers in 11 rules, on 89 of the die's 441 windows
+LVS                                 1,093 shorts
+=================================== ================================================================
+
+Each miss stands in ``signoff/pending`` with its figure and cause. Two of them are not from the route:
+
+- Setup in shift mode: the raw resets are bound to 1,176 ps (``set_max_delay``, the specification's bound on asynchronous inputs), and that bound counts from the input delay, which is 40% of the 10 ns shift period. The resets are held inactive during shift, so the shift constraints should hold them by case analysis. That changes a constraint file, which every stage of the flow reads, so it waits for the next run from the floor plan.
+- 31 input ports drive logic with no buffer between (``port_buffers``), mostly AHB inputs. The flow does not buffer its ports yet.
+
+Own checks on the same database
+-------------------------------
+
+======================== =========================================================== ========
+check                    result                                                      verdict
+======================== =========================================================== ========
+four-state reset         300 cycles with every control output known                  pass
+scan shift               16 chains, 1,284 cycles, no mismatch                        pass
+utilization of the L     53.2% at the floor plan, 56.9% after routing                pass
+SLVT share               17.41% of 63,777 cells                                      pass
+port clock, SS           1,125 core_clk port registers at 302.8 to 415.7 ps against  fail
+                         a mean of 366.3 ps (limit 58.8 ps), 1 outside:
+                         ``u_prefetch_buffer/fill_data[162]`` at 302.8 ps
+port clock, FF           188.9 to 271.5 ps against 234.6 ps; fabric_clk passes at    pass
+                         both corners
+======================== =========================================================== ========
+
+The first run of ``make own-checks`` was started beside ``make final-picture``. Both makes rewrote the stage stamps at once, and the scan shift and utilization checks stopped on ``mv: cannot stat ... .new`` before they ran. They were run again on their own, with the commands of their make targets. The port clock target stops after its SS line fails, so FF was also run on its own. The sign-off's own clock check passes the same registers (it allows 5% of the period or 30 ps, against its own mean), while ours holds every port register to 5% of the period from the mean over all registers.
+
+What was not run
+----------------
+
+- The route repair stage on the extracted routed wires.
+- The hand-off views (``make views``).
+- A router run to the end. Its time has to come down first, by spreading the two congested areas at placement.

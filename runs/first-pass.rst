@@ -45,3 +45,5 @@ Failed or unchecked
   The second pass had started when this record was written, and the run ends with the session. A route of this length does not fit beside a whole sign-off run in one session, so the next run needs the router's time cut first: the markers by layer and place, and the global route's layer adjustments, are the first things to read.
 - ``signoff --only placement,macros,grid`` on the global route database of R4 (a copy of the configuration pointing at it): placement (taps and legality) and macros pass. grid fails with 14,780 supply pins on no net, all on cells added after the power grid stage (clock buffers, repair buffers). Running global_connect on that database, from the rules stored in it, connects every one; the finish stage runs it after fill. The timing checks need extracted wires and stopped there ("extraction found no routed net").
 - Nothing after it has run: fill, extraction, the routed timing, the GDS, the whole sign-off run, power and IR drop.
+
+The record "Detailed route" continues this run through the router, the finish, the GDS and the whole sign-off run.

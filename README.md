@@ -2,38 +2,47 @@
 
 The L1 data cache's pointer-chase prefetcher of a server core, hardened as one partition on ASAP7 at 0.85 GHz. It learns producer and consumer loads from the committed load stream, probes the L1 for the consumers' lines when a trained producer commits again, fetches missing lines from the L2 into a 32-line prefetch buffer, and promotes a buffered line into the L1 when a demand lookup hits it. A probe that hits the L1 or an MSHR moves on to the producer's next consumer. The block has about 50,000 cells and nine SRAMs in an L-shaped outline, whose north-east notch holds the L1D tag and MSHR block.
 
-![placed trial](runs/images/trial_place.png)
+![routed block, run R4](runs/images/routed_r4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for the core top level are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The flow is written from synthesis through clock tree, global route with repair, detailed route, fill and GDS. Its first run (R4) reached global route with repair; its detailed route had not finished when these figures were written, so nothing from the routed database is in this file. The figures below are from run R4 at commit `d92a5dd` (RTL of `70a0ca9`), up to global route, and from the bench of commit `8671076`. The block is one level, so flat timing across levels does not apply. Records are in [runs/](runs/).
+The design is **not signed off**. The whole `signoff run` (both modes, SS, TT and FF) ended in SIGNOFF FAIL on the routed database of run R4: routing, drc, lvs, slack and electrical fail, and every miss stands in `signoff/pending`. The route behind it was stopped after two router passes, with 19,840 markers in two congested areas, so the timing below carries that route's detours. The figures are from run R4: RTL of `70a0ca9`, bench of `8671076`, flow of `36f649f` (global route of `d92a5dd`, router of `ba42584`), sign-off `signoff` 1.6d recorded in `runs/signoff.csv`. The block is one level, so flat timing across levels does not apply. Records are in [runs/](runs/).
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| loads searched per cycle | at least 2.0 | 2.0 | bench `test=workload` |
-| probes per cycle, ready high | at least 1.0 | 1.0 | bench `test=workload` |
+| loads searched per cycle | at least 2.0 | 2.0 | bench `test=workload`, whole sign-off run |
+| probes per cycle, ready high | at least 1.0 | 1.0 | bench `test=workload`, whole sign-off run |
 | commit to first L1 probe | at most 6 cycles | 6 | bench `test=latency` |
 | demand address to hit | at most 3 cycles | 3 | bench `test=latency` |
-| coverage | 90% of lines and branches | 98.96% of lines, 97.97% of branches | bench of `f01412d` |
-| setup at SS | no violation, 30 ps kept for the update | -45.0 ps, TNS -136.4 ps at the global route estimate | R4 |
-| hold at FF | no violation | -15.0 ps, TNS -92.6 ps at the global route estimate | R4 |
-| setup at SS with the late update's wire capacitance | reported | -94.5 ps at the global route estimate | R4 |
-| port registers within 5% of the mean clock arrival | 58.8 ps (core_clk), 125 ps (fabric_clk) | 1,125 core_clk port registers at 299.8 to 379.1 ps against a mean of 339.9 ps; fabric_clk 126.7 to 132.3 against 129.8 (SS, global route database, placement wire estimates; FF not run) | R4, `scripts/port_clock.tcl` |
+| coverage | 90% of lines and branches | 98.96% of lines, 97.97% of branches | whole sign-off run |
+| setup at SS, functional mode | no violation, 30 ps kept for the update | **-115.4 ps**, 227 endpoints, TNS -9.381 ns (buffer demand compare) | whole sign-off run, R4 |
+| hold, functional mode | no violation | **-32.8 ps** at FF, -12.6 ps at TT, -1.1 ps at SS | whole sign-off run, R4 |
+| setup, shift mode | no violation | **-3.224 ns** on 3 reset endpoints (a constraint fault, see `signoff/pending`) | whole sign-off run, R4 |
+| slew and capacitance | Liberty limits | **1,074 pins** over 320 ps at SS, 1 pin over capacitance | whole sign-off run, R4 |
+| setup at SS with the late update's wire capacitance | reported | -94.5 ps at the global route estimate; not yet on routed wires | R4, global route |
+| port registers within 5% of the mean clock arrival | 58.8 ps (core_clk), 125 ps (fabric_clk) | **1 core_clk register outside at SS** (302.8 ps against a mean of 366.3 ps); FF and fabric_clk pass | `scripts/port_clock.tcl`, R4 routed |
 | global route overflow | none | 0 (usage 44.54%) | R4 |
-| SLVT share | at most 28% of cells | 19.27% of 56,504 cells at synthesis | R4 |
-| utilization of the L at the floor plan | 52% | 53.2% (29,295 um2 of L) | R4 |
-| cells | about 50,000 | 50,184 logic cells (56,504 with buffers) | R4 synthesis |
-| signal layers | M1 to M7 | M2 to M7, supply pins on M7 | floor plan check |
-| static IR drop | 2% per rail (share of 5%) | not run | |
+| routing, DRC, LVS | clean | **18,930** router markers, **1,247** DRC markers, **1,093** shorts | whole sign-off run, R4 |
+| static IR drop | 2% per rail (the block's share of 5%) | 0.61% on VDD, 0.59% on VSS (SRAMs at 3 mW) | whole sign-off run, R4 |
+| power on the workload | reported | 72.9 mW at TT, 49.1 mW of it in the SRAMs | whole sign-off run, R4 |
+| SLVT share | at most 28% of cells | 17.41% of 63,777 cells | `scripts/slvt_share.py`, R4 routed |
+| utilization of the L | 52% at the floor plan | 53.2% (56.9% after routing) | `scripts/utilization.py`, R4 |
+| cells | about 50,000 | 50,148 logic cells (56,403 with buffers) | whole sign-off run |
+| signal layers | M1 to M7 | M2 to M7, supply pins on M7 | floor plan check, sign-off routing |
+| scan shift through all 16 chains | every bit returned | pass (1,284 cycles) | `scripts/scan_shift.py`, R4 final netlist |
+| four-state reset | no control output unknown | pass | `scripts/reset_check.sh` |
 | buffer line protocol | model-checked | both models pass | `make model` |
 
-`signoff` on the netlist after global route of R4 (`--only size,structure,crossings,equiv,rtl,gatesim`): size, structure, crossings, equiv and rtl pass; gatesim passes 24 of 24 with the bench of `8671076`. Detailed routing leaves the netlist as it is, apart from fill.
+Closed: the specification and its review, the Murphi models, the reference model, the full RTL at WINDOW_ENTRIES = 38, the twelve bench runs with coverage in CI, the flow from synthesis to GDS, one whole sign-off run of the routed block in both modes with its pending list, power and static IR drop, and the own checks of `make signoff` (scan shift simulation, port-register clock arrival, utilization of the L, SLVT share, four-state reset check), each seen to fail once and each run on the routed database.
 
-Closed: the specification and its review, the Murphi models, the reference model, the full RTL at WINDOW_ENTRIES = 38, the twelve bench runs with coverage in CI, the four-state reset check, the flow through global route with repair (detailed route, finish and GDS are written but have not yet run to their end), the crossings, scan and unread-input entries of the sign-off configuration, and the own checks of `make signoff` (scan shift simulation, port-register clock arrival, utilization of the L, SLVT share, four-state reset check), each seen to fail once; none has yet run on a routed database.
-
-Open: the routed database (the first detailed route ended its first pass after 75 minutes with 45,387 violations and had not finished), its GDS and layout picture, and the whole sign-off run in both modes; power and IR drop; the signoff/pending list; the setup miss at the buffer tags' clock gates (an enable that reaches a gate clocked about 150 ps before the registers behind it) and hold on scan paths between the queue and the table at FF, both for the ECO stage on the routed database; the 30 ps setup margin for the late update; the hand-off views; RTL freeze (not declared: the clock-gate miss may call for an RTL change); mutant survivors 6 (reached only by resets shorter than the interface allows) and 106; the late kit update's ECO. Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
+Open:
+- Routing. The router ran only two passes (two hours on 12 threads), and the markers it left sit where the buffer tags and the lookup pipeline are densest. The next placement must spread those two areas and be judged at global route; the router then runs to its end.
+- Timing. Setup at SS misses by 115.4 ps in the buffer's demand compare, hold by 32.8 ps at FF on scan paths, and 1,074 pins break the slew limit. The route repair stage (`make route-repair`) repairs on the extracted routed wires; it is written and its repair part ran on a global route database, but the finish stage does not read it yet, because its own route pass costs as much as the router's first.
+- The shift constraints must hold the raw resets inactive, and the flow must buffer its input ports (both listed in `signoff/pending`).
+- RTL freeze is not declared. The worst routed paths lie in the buffer's demand compare, and whether they need an RTL change is decided once the next placement has spread that logic. The outline that the floor plan uses stands at a 204 x 204 um bounding box with a 111 x 111 um notch, 29,295 um2 of L, which holds 53.2% at the floor plan (52% would need 207.5 x 207.5 um with a 114.5 x 114.5 um notch).
+- The 30 ps setup margin for the late kit update, the hand-off views, mutant survivors 6 (reached only by resets shorter than the interface allows) and 106, and the late kit update's ECO. Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
 ## Tools
 
