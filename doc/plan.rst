@@ -229,7 +229,7 @@ Scan enable in the flow
     The flow reads the functional SDC with ``scan_en`` left free, so that repair also sees the shift paths and fixes their hold. Its setup is not held to the core period, because ``scan_en`` changes only between shift and capture at the 10 ns shift clock. Sign-off reads the same SDC with ``scan_en`` held low, and the shift SDC with it held high.
 
 Repair margins
-    Setup is repaired to zero slack and hold to 10 ps, after the tree, on global route wires and once more on the extracted routed wires. The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. The 30 ps setup margin for the update is not yet held by the flow.
+    Setup is repaired to zero slack and hold to 10 ps, after the tree and on global route wires. The route repair stage does the same on the extracted routed wires. The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. The 30 ps setup margin for the update is not yet held by the flow.
 
 Sizes and margins
 -----------------
