@@ -125,9 +125,24 @@ port clock, FF           188.9 to 271.5 ps against 234.6 ps; fabric_clk passes a
 
 The first run of ``make own-checks`` was started beside ``make final-picture``. Both makes rewrote the stage stamps at once, and the scan shift and utilization checks stopped on ``mv: cannot stat ... .new`` before they ran. They were run again on their own, with the commands of their make targets. The port clock target stops after its SS line fails, so FF was also run on its own. The sign-off's own clock check passes the same registers (it allows 5% of the period or 30 ps, against its own mean), while ours holds every port register to 5% of the period from the mean over all registers.
 
+Route repair, first part
+------------------------
+
+The route repair stage was started on this database after the sign-off run. Its extraction gave the finish stage's figures again (-115.4 ps at SS, -32.8 ps hold at FF). Its repair on the extracted wires then sized up 161 cells, swapped the threshold voltage of 308, added 6 buffers and 56 hold buffers (495 cells, 1,226 nets to route again)::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -115.382 |   -47968.5 |    -9381.5 |    227 | u_prefetch_buffer/answer_hit\[0\]$_SDFF_PP0_/D
+        final |       0 |     469 |        6 |      0 |    20 |    +0.0% |  -21.084 |   -41610.6 |      -30.2 |      2 | u_prefetch_buffer/g_tag\[31\].u_tag_gate/u_icg/ENA
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -32.845 | -223.876 | u_pair_table/candidate_slot_used[3]$_SDFF_PP0_/SI
+        final |       0 |      56 |            0 |    +0.1% |   2.620 |   0.000 | u_pair_table/u_bank0_way1/u_ram/wd_in[58]
+
+These are the resizer's own figures, with the touched nets on placement estimates until they are routed again. What is left of setup is the enable of a buffer tag's clock gate, as at global route, and it is not met by sizing. The stage's route pass was still running when this record was written, so neither its routed result nor a sign-off run on it exists.
+
 What was not run
 ----------------
 
-- The route repair stage on the extracted routed wires.
+- The route repair stage to its end, and the finish and sign-off run on its database.
 - The hand-off views (``make views``).
 - A router run to the end. Its time has to come down first, by spreading the two congested areas at placement.
