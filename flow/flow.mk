@@ -122,7 +122,7 @@ $(FLOW_BUILD)/5_2_drt.odb: $(FLOW_BUILD)/5_2_drt.inputs
 	@$(call flow_run,5_2_drt,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_1_grt.odb OUTPUT=$@ $(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
 # The repair on routed wires is a stage of its own, which the finish stage
-# does not read yet: its own route pass costs as much as the router's first.
+# does not read yet: its route pass does not yet work on a routed database.
 $(FLOW_BUILD)/5_3_repair.inputs: $(FLOW_BUILD)/5_2_drt.odb flow-force
 	@$(call flow_stamp,$@,$< $(FLOW_CONSTRAINTS) flow/route_repair.tcl flow/timing.tcl,ROUTING LAYERS|REPAIR|ROUTING REPAIR|DETAILED ROUTE)
 

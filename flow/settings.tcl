@@ -168,8 +168,9 @@ set drt_thread_count 12
 # whole sign-off run in one session. Until the congestion behind the first
 # pass's 52,079 markers is cured, the router stops after its second pass
 # (iterations 0 and 1), and the markers that it leaves stand as listed misses.
-# The route after repair runs one pass only: it routes the touched nets and
-# leaves the rest as they are.
+# The route after repair is given one pass, meant for the touched nets only.
+# On the routed database of R4 that pass reported 1.9 million violations and
+# was stopped, so the finish stage does not read the repair stage yet.
 set drt_end_iteration 1
 set repair_drt_end_iteration 0
 

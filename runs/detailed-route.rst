@@ -138,11 +138,19 @@ The route repair stage was started on this database after the sign-off run. Its 
             0 |       0 |       0 |            0 |    +0.0% | -32.845 | -223.876 | u_pair_table/candidate_slot_used[3]$_SDFF_PP0_/SI
         final |       0 |      56 |            0 |    +0.1% |   2.620 |   0.000 | u_pair_table/u_bank0_way1/u_ram/wd_in[58]
 
-These are the resizer's own figures, with the touched nets on placement estimates until they are routed again. What is left of setup is the enable of a buffer tag's clock gate, as at global route, and it is not met by sizing. The stage's route pass was still running when this record was written, so neither its routed result nor a sign-off run on it exists.
+These are the resizer's own figures, with the touched nets on placement estimates until they are routed again. What is left of setup is the enable of a buffer tag's clock gate, as at global route, and it is not met by sizing.
+
+The stage's route pass failed. After its pin access (4 min 46 s) the router's pass 0 on the routed database reported 1,947,745 violations from its 30% point on, against 19,840 in the database it started from::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 1947745 violations.
+        Completing 50% with 1947745 violations.
+
+It was stopped at half-way (28 minutes), and nothing was written. Detailed routing of a routed database with 1,226 nets cleared is not working as the stage calls it, and the cause has not been found. Destroying every wire and keeping the guides, or routing the cleared nets in a session of their own, are the next things to try; until one works, the route repair stage stays out of the chain.
 
 What was not run
 ----------------
 
-- The route repair stage to its end, and the finish and sign-off run on its database.
+- The route repair stage to its end (its route pass failed, above), and the finish and sign-off run on its database.
 - The hand-off views (``make views``).
 - A router run to the end. Its time has to come down first, by spreading the two congested areas at placement.

@@ -39,7 +39,7 @@ Closed: the specification and its review, the Murphi models, the reference model
 
 Open:
 - Routing. The router ran only two passes (two hours on 12 threads), and the markers it left sit where the buffer tags and the lookup pipeline are densest. The next placement must spread those two areas and be judged at global route; the router then runs to its end.
-- Timing. Setup at SS misses by 115.4 ps in the buffer's demand compare, hold by 32.8 ps at FF on scan paths, and 1,074 pins break the slew limit. The route repair stage (`make route-repair`) repairs on the extracted routed wires; on the extracted wires of R4 its repair took setup to -21.1 ps (2 endpoints) and hold to +2.6 ps by the resizer's own figures, before its route pass, which had not ended at this stop. The finish stage does not read it yet, because that route pass costs as much as the router's first.
+- Timing. Setup at SS misses by 115.4 ps in the buffer's demand compare, hold by 32.8 ps at FF on scan paths, and 1,074 pins break the slew limit. The route repair stage (`make route-repair`) repairs on the extracted routed wires; on the extracted wires of R4 its repair took setup to -21.1 ps (2 endpoints) and hold to +2.6 ps by the resizer's own figures, but its route pass then reported 1,947,745 violations on the routed database and was stopped, so the finish stage does not read it yet.
 - The shift constraints must hold the raw resets inactive, and the flow must buffer its input ports (both listed in `signoff/pending`).
 - RTL freeze is not declared. After the route repair the miss that is left is again the enable of a buffer tag's clock gate (a gate is clocked about 150 ps before its registers), which sizing does not mend, so that enable may need an RTL change. It is decided after the next placement has spread the tag logic. The outline that the floor plan uses stands at a 204 x 204 um bounding box with a 111 x 111 um notch, 29,295 um2 of L, which holds 53.2% at the floor plan (52% would need 207.5 x 207.5 um with a 114.5 x 114.5 um notch).
 - The 30 ps setup margin for the late kit update, the hand-off views, mutant survivors 6 (reached only by resets shorter than the interface allows) and 106, and the late kit update's ECO. Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
