@@ -71,10 +71,16 @@ module prefetch_buffer (
   endfunction
 
   // INPUT FLOPS
-  logic [1:0]       lookup_valid;
-  logic [1:0][41:0] lookup_line;
-  logic             inval_valid;
-  logic [41:0]      inval_line;
+  // The demand and invalidation inputs are registered once for each group of
+  // eight tags, so that each copy drives only its own group's compares. The
+  // copies are kept, because synthesis would otherwise merge equal registers.
+  localparam int GROUPS = 4;
+  localparam int GROUP_ENTRIES = ENTRIES / GROUPS;
+
+  logic [GROUPS-1:0][1:0]       lookup_valid;
+  logic [GROUPS-1:0][1:0][41:0] lookup_line;
+  logic [GROUPS-1:0]            inval_valid;
+  logic [GROUPS-1:0][41:0]      inval_line;
   logic             fill_valid;
   logic [4:0]       fill_id;
   logic             fill_beat;
@@ -83,22 +89,33 @@ module prefetch_buffer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_valid <= '0;
-      inval_valid <= 1'b0;
       fill_valid <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      lookup_valid <= {demand1_valid, demand0_valid};
-      inval_valid <= l2_inval_valid;
       fill_valid <= l2_fill_valid;
       credit_return <= l2_credit;
     end
   end
 
+  for (genvar group = 0; group < GROUPS; group++) begin : g_input_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        lookup_valid[group] <= '0;
+        inval_valid[group] <= 1'b0;
+      end else begin
+        lookup_valid[group] <= {demand1_valid, demand0_valid};
+        inval_valid[group] <= l2_inval_valid;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      lookup_line[group] <= {demand1_line, demand0_line};
+      inval_line[group] <= l2_inval_line;
+    end
+  end
+
   // Data inputs load every cycle and are used only with their valid.
   always_ff @(posedge clk) begin
-    lookup_line <= {demand1_line, demand0_line};
-    inval_line <= l2_inval_line;
     fill_id <= l2_fill_id;
     fill_beat <= l2_fill_beat;
     fill_data <= l2_fill_data;
@@ -139,43 +156,49 @@ module prefetch_buffer (
   logic [1:0]              demand_bypass;
   logic [ENTRIES-1:0]      hit_set;
 
+  // The held line and the bypass are compared once, with the first group's copy.
   for (genvar lane = 0; lane < 2; lane++) begin : g_compare
     logic held_match;
 
-    assign held_match = held_line == lookup_line[lane];
+    assign held_match = held_line == lookup_line[0][lane];
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      localparam int GROUP = e / GROUP_ENTRIES;
       logic line_match;
 
-      assign line_match = held_entry[e] ? held_match : entry_line[e] == lookup_line[lane];
-      assign demand_match[lane][e] = lookup_valid[lane] & entry_lookup[e] & line_match;
+      assign line_match = held_entry[e] ? held_match : entry_line[e] == lookup_line[GROUP][lane];
+      assign demand_match[lane][e] = lookup_valid[GROUP][lane] & entry_lookup[e] & line_match;
     end
 
-    assign demand_bypass[lane] = lookup_valid[lane] & (lookup_line[lane] == miss_line);
+    assign demand_bypass[lane] = lookup_valid[0][lane] & (lookup_line[0][lane] == miss_line);
   end
 
   assign hit_set = demand_match[0] | demand_match[1];
 
   // INVALIDATION AND MISS PORT
-  logic [41:0]        port_line;
+  logic [GROUPS-1:0][41:0] port_line;
   logic [ENTRIES-1:0] port_match;
   logic               port_found;
   logic [ENTRIES-1:0] inval_hit;
 
   logic               held_port_match;
 
-  assign port_line = inval_valid ? inval_line : miss_line;
-  assign held_port_match = held_line == port_line;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_port_line
+    assign port_line[group] = inval_valid[group] ? inval_line[group] : miss_line;
+  end
+
+  assign held_port_match = held_line == port_line[0];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_port
+    localparam int GROUP = e / GROUP_ENTRIES;
     logic line_match;
 
-    assign line_match = held_entry[e] ? held_port_match : entry_line[e] == port_line;
+    assign line_match = held_entry[e] ? held_port_match : entry_line[e] == port_line[GROUP];
     assign port_match[e] = entry_live[e] & line_match;
+    assign inval_hit[e] = inval_valid[GROUP] & port_match[e];
   end
 
   assign port_found = |port_match;
-  assign inval_hit = inval_valid ? port_match : '0;
 
   // VICTIM CHOICE
   logic [4:0]         replace_pointer;
@@ -194,9 +217,9 @@ module prefetch_buffer (
   assign victim_index = encode(victim);
   assign victim_found = (free_entries | evictable_entries) != '0;
 
-  assign miss_present = miss_valid & ~inval_valid & port_found;
-  assign allocate = miss_valid & ~inval_valid & ~port_found & victim_found;
-  assign miss_drop = miss_valid & (inval_valid | ~port_found & ~victim_found);
+  assign miss_present = miss_valid & ~inval_valid[0] & port_found;
+  assign allocate = miss_valid & ~inval_valid[0] & ~port_found & victim_found;
+  assign miss_drop = miss_valid & (inval_valid[0] | ~port_found & ~victim_found);
   assign entry_allocate = allocate ? victim : '0;
 
   always_ff @(posedge clk) begin
