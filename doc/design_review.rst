@@ -158,6 +158,22 @@ V5   The AHB pins (y 145 to 175 um) and the registers, which the      The regist
      plan put beside bank 3 (y 170 to 212 um), overlapped by 5 um.    169 um on the first run); the plan says so. (minor)
 ==== ================================================================ ======================================================================== ==========================================
 
+Input register copies after freeze
+----------------------------------
+
+The buffer's demand and invalidation input registers were copied for each group of eight tags after the RTL freeze (plan, section "Prefetch buffer"). The change was reviewed from the requirements and the plan's buffer and pipeline sections alone. Every use of the old registers was traced to its copy, the bench and the four-state reset check were run on the changed RTL, and four faults were put into single copies by hand (a valid stuck at 0, an invalidation hit stuck at 0, one group comparing against the other lane's line, one group ignoring its invalidation line). Each was caught by three to seven bench tests. No failing case was found in the function. The copies share their inputs, clock and reset and are never gated, so they differ only between scan shift and the next capture.
+
+==== ================================================================ ======================================================================== ==========================================
+id   failing case                                                     fix                                                                      covered by
+==== ================================================================ ======================================================================== ==========================================
+C1   One ``lookup_line`` register drove 32 compare inputs spread over Four copies, each feeding the compares and port selects of eight         bench (all tests); ``signoff`` slack of the
+     the tag area. The path through the compare missed setup by 143.7 entries. The held line, bypass and queue answer use the first copy.     routed run of the copies
+     ps at global route in run R10, with a BUFx2 at the end of the    The copies carry a keep attribute, since synthesis merges equal
+     fan-out driving 67.8 fF. (serious)                               registers. 387 flops more.
+C2   ``miss_line`` stays one register in the queue and now feeds four None yet. No failing path is shown until a placed run of the copies.     ``signoff`` slack of the routed run
+     port selects, both bypass compares and the held line. (minor)
+==== ================================================================ ======================================================================== ==========================================
+
 Not taken
 ---------
 

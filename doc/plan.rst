@@ -89,6 +89,9 @@ Each of the 32 entries has a line tag, a state (free, pending, filled) and the f
 Tag compare ports
     Port 0 and port 1 serve the two demand lanes. Port 2 serves an invalidation or, in a cycle with none, a miss answer's allocation check. A demand lookup matches pending and filled entries that are neither stale nor dropping.
 
+Input register copies
+    The demand lines and valids and the invalidation line and valid are registered four times, once for each group of eight entries, and each copy feeds only its group's compares and port 2 selects. With one register for all 32 entries, each lookup bit drove 32 compare inputs spread over the tag area, and the path from that register through the compare was the worst of every routed run (run R10: -143.7 ps at global route, a BUFx2 at the end of the fan-out driving 67.8 fF). The copies load from the same ports in the same cycle, so the demand and invalidation timing is unchanged. The held line's compares, the allocation bypass and the port's effect on the queue use the first group's copy. The copies carry a keep attribute, because synthesis merges equal registers.
+
 Tag write
     An allocated line is written into its tag one cycle after the allocation, from a holding register, so that the tag clock gates are enabled from a flop. In that cycle the holding register stands in for the entry's tag at all three compare ports and at the request select, so the late write is not seen at the ports. With the tag written in the allocation cycle, the gate enable ran from the invalidation flag through the port compare and the victim choice, and missed setup by 45 ps at global route (run R4) and by 21 ps after repair on the routed wires.
 
