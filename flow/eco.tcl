@@ -249,6 +249,17 @@ proc estimate_wires {} {
   }
 }
 estimate_wires
+
+# On a routed database the nets that keep their wires take the frozen
+# database's extraction under the update's rules, read over the estimate, so
+# that repair sees the routed slews and estimates only the nets that it
+# changes. On the placement estimate alone the ECO of R11 left 102 pins over
+# the slew limit at SS once extracted.
+if {$routed} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
 report_timing_summary "[llength $banned] barred cells replaced" $timing_report
 
 # REPAIR UNDER THE UPDATE
@@ -279,7 +290,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-estimate_wires
+if {!$routed} {
+  estimate_wires
+}
 report_timing_summary "repaired and legalized, [llength $changed] cells added or changed" $timing_report
 
 # TOUCHED NETS
