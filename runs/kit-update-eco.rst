@@ -156,6 +156,24 @@ The ECO report (``make eco-report``) extracts both databases again after fill. I
 
 The update costs about 50 to 70 ps of SS setup on this block, and threshold swaps alone recover 13 ps of it, so the ECO needs sizing and buffering on the worst paths as well, with the reroute that they bring. The swaps of this trial were made in the timing session, which drops wires; since ``662e457`` they are made by ``flow/apply_swaps.py``.
 
+Trial on R9c: setup by resizing before the route
+------------------------------------------------
+
+The trial on R9b left 55.5 ps to recover after the swaps, so this trial added setup repair to the ECO before the route. The working tree's ``flow/eco.tcl`` read the frozen database's extraction under the update over the placement estimate, so that only changed nets were estimated, and repaired setup with resizing and pin swaps alone (``-sequence sizeup,swap``, no buffering) to a margin of 15 ps, then hold. It ran on R9c's final database on four threads beside R11. Its stages read::
+
+    == frozen database, update RC, extracted
+    ss setup wns -59.7 ps tns -4521.6 ps hold wns 19.2 ps tns 0.0 ps
+    == setup repaired by resizing
+    ss setup wns 10.2 ps tns 0.0 ps hold wns -14.1 ps tns -22.2 ps
+    == repaired and legalized, 554 cells added or changed
+    ss setup wns 10.2 ps tns 0.0 ps hold wns 19.2 ps tns 0.0 ps
+    == routed after repair, extracted
+    ss setup wns -334.2 ps tns -111786.4 ps hold wns 19.0 ps tns 0.0 ps
+    == 651 cells swapped to a faster flavour
+    ss setup wns -223.5 ps tns -42030.0 ps hold wns 22.2 ps tns 0.0 ps
+
+The 554 changed cells put 1,341 nets into the incremental route, which took 77 minutes on four threads and ended at zero markers, with 12.4 mm more wire than R9c (946,225 against 933,790 um). The worst path after it runs from the buffer's ``inval_valid`` through a resized BUFx4f that drives 91.4 fF, and the wire from it to one OA222 input takes 497.9 ps: the rerouted nets detour round the wires already drawn, as the route repair's did in R9. Resizing before a reroute therefore loses far more than it gains on this block, and the scripts stay as they were (threshold swaps after the route, which keep the wires). This is the third form of the ECO that misses setup under the update: repair on placement estimates (R8), slew and hold with swaps (R9b, -55.5 ps), and resizing before the route (R9c, -223.5 ps).
+
 Open
 ----
 

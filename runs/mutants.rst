@@ -73,3 +73,8 @@ Core resets of 7 cycles and fabric resets of 6 to 8 gave no stale start either, 
 The margin of the core reset is 0.88 ns at these periods. With a fabric period above 2.94 ns, an 8-cycle core reset would reach the step, and the settling step would then be what keeps the read correct.
 
 The whole bench target (``make bench``) on 36c4710 passed design, bench (all twelve runs), coverage (98.98% of lines, 98.03% of branches) and goals. Its lock check fails, because the locked copy of the limits file holds a die area goal that the project's copy does not have, so the target exits with SIGNOFF FAIL.
+
+Input register copies
+~~~~~~~~~~~~~~~~~~~~~
+
+Commit c6ec82e copied the buffer's demand and invalidation input registers for each group of eight tags. ``signoff run signoff/l1d_prefetch.toml --only mutants`` on it passed in 146 s with survivor 6 as before, and the write-load mutant of ``pair_table`` moved to number 106 and was set aside by rule, as 105 was. The faults that the design review put into single copies by hand were each caught by three to seven bench tests.

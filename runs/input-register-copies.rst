@@ -1,0 +1,60 @@
+Input register copies and the first full run (R11, R12)
+=======================================================
+
+Every routed run of the frozen RTL ended on the buffer's tag compare. In R10 the path from ``lookup_line`` through the compare to ``answer_entry`` missed setup by 143.7 ps at global route::
+
+    u_prefetch_buffer/lookup_line[19]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)    136.81  518.92
+    u_prefetch_buffer/wire2024/Y (BUFx16f_ASAP7_75t_R)                     60.93  579.86
+    u_prefetch_buffer/_21064_/Y (BUFx2_ASAP7_75t_SL)      39.03 fF  165.75  78.82  658.68
+    u_prefetch_buffer/_21182_/Y (BUFx2_ASAP7_75t_SL)      67.79 fF  272.15 113.98  772.65
+    u_prefetch_buffer/_21645_/Y (AO222x2_ASAP7_75t_R)               416.57 1189.23
+    ...
+                                                                   -143.75   slack (VIOLATED)
+
+One register bit fed 32 compare inputs spread over the tag area, and the last buffer of its tree drove 67.8 fF, so most of the path was wire. The same fan-out of ``inval_line`` through the third port's select was R9c's last setup miss (-0.4 ps). The fix is in the RTL (``c6ec82e``): the demand and invalidation input registers are held four times, one copy for each group of eight tags (plan, section "Prefetch buffer", Input register copies). Synthesis keeps them through a keep attribute on their always blocks, because a keep attribute on the signal alone did not stop Yosys from merging them (84 lookup flops remained in a first synthesis). The copies add 387 flops and 117 um2 of cells (synthesis of ``c6ec82e``: 51,379 logic cells, 57,539 with buffers). The design review's section "Input register copies after freeze" keeps the review of the change, and the bench, coverage and mutants passed on it before the run (``signoff run --only lock,design,bench,coverage`` and ``--only mutants``: survivor 6 as before, and the write-load mutant of ``pair_table``, now number 106, set aside by rule).
+
+R11: make signoff from an empty build folder
+--------------------------------------------
+
+R11 is ``make signoff`` on a clean checkout of ``c6ec82e`` with an empty build folder. It carries every fix since R9c: the input register copies, the scan output buffers (``ceb704c``), the fabric clock and reset pins beside the AHB pins (``f6fdcd5``), and the route repair in its final form (slew and hold, the touched nets routed again, threshold swaps). The stages, against R9 and R10:
+
+===================================== ============ ============ ============
+stage (SS setup / FF hold, ps)        R9           R10          R11
+===================================== ============ ============ ============
+placement, after repair               -4.1 / -10.6 -10.2 / -10.6 -1.2 / -10.7
+clock tree, after repair              -9.1 / -56.6 -1.4 / -57.4  -13.5 / -65.5
+global route, before repair           -146.9       -186.2       -122.9
+global route, after repair            -0.8 / -4.7  -143.7 / -30.9 -1.0 / -11.6
+detailed route, extracted             -8.6         (stopped)    +7.2 / -15.0
+after route repair and swaps          -152.6       -            +7.2 / +2.5
+===================================== ============ ============ ============
+
+Global route used 39.6% of the resources with no overflow (R9: 42.3%). The router ended at zero markers after eight passes (44,930, 15,068, 14,377, 981, 130, 27, 9, 9, 0) in 29 min 52 s on 12 threads at 14.2 GB, and the stage took 33.6 minutes. The route repair added or resized 54 cells for hold at FF and routed 101 nets again; the router stopped once on a pin without access (DRT-1231 on a scan input of ``u_prefetch_buffer/entry_line[270]``), and the retry ended clean, 8.7 minutes for both. The swap stage then had nothing to do. The flow took 112 minutes from synthesis to GDS. The finish stage read::
+
+    == routed, extracted
+    ss setup wns 7.2 ps tns 0.0 ps hold wns 4.3 ps tns 0.0 ps
+    ff setup wns 143.6 ps tns 0.0 ps hold wns 2.5 ps tns 0.0 ps
+
+The worst setup path is now the window search (``u_producer_window/input_base[6]`` to ``gen_lane[0].select[34]``, +7.24 ps), and the buffer's compare paths have more slack than that. At global route the worst hold paths were the L2 fill inputs into ``fill_data``: their registers take the clock about 110 ps after the mean arrival at FF, through a level-three buffer at y = 105 um that drives 13 leaves between y = 152 and 211 um, so each input needed a chain of hold buffers. The route repair met them.
+
+The whole ``signoff run`` of ``make signoff`` (22 minutes) passed 24 checks, among them bench, coverage, mutants, gate-level simulation, equivalence, crossings, routing, DRC, LVS, power and every timing corner. It ended in SIGNOFF FAIL on these items (``runs/excerpts/r11_signoff.txt``):
+
+- slack and electrical failed only on their rows of ``signoff/pending`` (setup at SS, slew, port buffers), because nothing failed under them any more: setup at SS met by 7.2 ps and hold at FF by 2.5 ps, no pin over the slew limit, and every scan output buffered.
+- ir: 2.35% on VDD and 2.10% on VSS (limit 2%), at x = 36.6 um, y = 184 to 197 um, beside the buffer SRAM's pin edge. The buffer SRAM ends at x = 34.28 um and the core straps stop at its grid halo, so with the M5 offset of 0.3 um the nearest strap pair east of it stood at x = 44.5 um, and the rows of the fill registers and their hold buffers were fed from that side only. R9c passed with the same grid, but R11 put more hold buffers there (below).
+- clocks: port skew at SS, TT and FF, 62.6 ps at SS against 58.8 ps (100 of 1,533 port registers over, all L2 fill registers), and clock pin slew at TT of 63.6 ps on one pin (``u_prefetch_buffer/l2_req_line[17]``). The fabric clock pins of R9c now pass.
+- record: cell area, endpoints and wire length differ from R9c's recorded figures, as they must after an RTL change (10,025 um2, 41,627 endpoints, 875,140 um).
+
+The own checks: four-state reset check passed, scan shift passed through all 16 chains (1,346 cycles, no mismatch), utilization 52.4% at the floor plan and 57.0% routed, SLVT share 17.10%, and the port clock check failed at SS (137 port registers outside the window, ``fill_data`` up to 474.8 ps against a mean of 404.4 ps), so its FF line did not run.
+
+The L2 fill registers take the clock late because the tree builder placed the branch buffers of the register tree near the clock pin. Two of them, at y = 95 and 106 um, drive leaves up to 128 um away in the west arm's north tip, so the far leaves get about 115 ps of wire delay at SS on that one net::
+
+    clkbuf_3_7_0_core_clk_regs/Y (BUFx16f)   16 loads  67.0 fF   35.2  321.5
+    clkbuf_leaf_36_core_clk_regs/Y (BUFx16f) 21 loads  12.8 fF  148.5  470.0
+    u_prefetch_buffer/fill_data[188]$_DFF_P_/CLK                  4.8  474.8
+
+At the clock tree's own estimate the same registers were within the window (455.0 ps against a mean of 399.5 ps, 55.5 ps), and the routed clock wires added about 15 ps more to them than to the mean. The hold buffers on the L2 fill inputs follow from the same late clock.
+
+Two fixes were tried on R11's placement before R12:
+
+- Moving each branch buffer whose farthest load lies more than 90 um away to the centre of its loads, right after the tree is built (working tree, not committed). Six buffers moved, and at the tree's estimate 263 port registers then lay outside the window, against none without the move. The builder's balancing delay buffers are sized for the buffers where it put them, so the move unbalanced the tree. It was dropped.
+- The M5 strap offset for the IR drop, which is R12.
