@@ -115,11 +115,7 @@ set ground_pins {^VSS$ ^VSSE$}
 # crosses the buffer SRAM on M6, so the M6 pitch stays at or above 4.32 um.
 set pdn_rail_width 0.018
 set pdn_rail_pitch 0.54
-# The M5 offset puts a strap pair 2.4 um east of the buffer SRAM's halo. With
-# an offset of 0.3 um the nearest strap stood 8.9 um east of it, the rows of
-# the fill registers along the SRAM's pin edge were fed from one side only,
-# and R11 dropped 2.35% there (VDD) against the 2% share.
-set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 4.62}
+set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
 set pdn_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
 set pdn_m6_min_pitch_over_buffer 4.32
