@@ -222,7 +222,7 @@ Power grid
 
     The core straps stop at a halo round each SRAM. That halo is 1.46 um, two rows less than the 2 um placement halo, so the rail of every row outside the placement halo crosses a strap end and gets its vias. With both halos at 2 um, the row under the buffer SRAM had its VDD rail on the halo's edge, was fed only from beyond the SRAM's width, and dropped 8.2% in run R7; the rest of the block read at most 1.88%.
 
-    The M5 straps start 4.62 um from the core's edge, which puts a strap pair 2.4 um east of the buffer SRAM's grid halo. The rows along that SRAM's pin edge hold the fill registers and the hold buffers of the L2 fill inputs, the densest current in the block. With the first offset of 0.3 um the nearest strap stood 8.9 um from the halo, those rows were fed from one side only, and run R11 dropped 2.35% (VDD) there.
+    The rows along the buffer SRAM's pin edge hold the fill registers and the hold buffers of the L2 fill inputs, the densest current in the block. With the M5 straps starting 0.3 um from the core's edge, the nearest strap pair stands 8.9 um east of that SRAM's grid halo, those rows are fed from one side only, and run R11 dropped 2.35% (VDD) there against the 2% share. Starting the straps at 4.62 um puts a pair 2.4 um from the halo, and run R12 then read 1.71%. That offset is not in the frozen flow, because R12's placement and tree, which the shifted M5 pins changed, missed hold and port skew (known weakness).
 
 Implementation flow
 -------------------
@@ -317,3 +317,5 @@ These were found by reasoning, by the protocol models or while writing the bench
 - The walker's duplicate compare does not wait for the buffer's answer, so a candidate can be dropped for a line that the walker then does not probe.
 - ``ahb_hsize`` is ignored, so a byte or halfword write writes the whole register.
 - Routing is congested where the L bends. Wires between the arms, from the demand pins and to both inner edges of the notch cross the tag logic that the plan puts at the inner corner, and the router has not converged there (run records "Placement spread study" and "Detailed route").
+- The grid feeds the rows along the buffer SRAM's pin edge from one side, and the frozen block drops 2.35% there (run R11). The shifted M5 straps that cure it (run R12) are not in the frozen flow.
+- The register tree's branch buffers stand near the clock pin, so the L2 fill registers in the west arm's north tip take ``core_clk`` up to 62.6 ps after the mean at SS, beyond the 58.8 ps window of the port registers (run R11).

@@ -30,6 +30,11 @@ R9    e4ad804   route repair, finish, sign-off     38           -152.6     -24,1
 R9b   aa9a3f2   two-step repair by hand, sign-off  38           +1.4       0        -2.1     0         32 open -      routed-frozen-floorplan
 R9c   662e457   swaps without the router, sign-off 38           -0.4       -0.4     +4.5     0         0      9,786    routed-frozen-floorplan
 R10   f6fdcd5   global route (stopped in router)   38           -143.7     -2,952   -30.9    0         -      -        routed-frozen-floorplan
+R11   c6ec82e   make signoff, empty build folder   38           +7.2       0        +2.5     0         0      10,025   input-register-copies
+E1    (tree)    ECO trial on R9c, resizing first   38           -223.5     -42,030  +5.2     0         0      -        kit-update-eco
+E2    c6ec82e   ECO of make signoff on R11         38           0.0        0        +3.7     0         0      -        input-register-copies
+E3    bed1a78   ECO on R11, repair on extraction   38           +0.4       0        +3.6     0         0      -        input-register-copies
+R12   fcc3143   make signoff, empty build folder   38           +0.8       0        -2.1     0         0      -        input-register-copies
 ===== ========= ================================== ============ ========== ======== ======== ========= ====== ======== =====================================
 
-P3 is the study of placement variants on the floor plan of R4; its row gives the variant with R4's own settings, before repair, and the overflow under the heavier adjustments of G1 (the record has every variant). R5 is the first run with the tag holding register and the input port buffers; R5a is its first global route, stopped on overflow, and R5b its global route stage run again with a second setup repair. R1 to R3 give the last stage reached, and R4 has a row for global route and one for the routed database, whose timing is extracted and whose DRC column is the sign-off's count of router markers; R3 was stopped during its hold repair at global route, so only its setup figure is known. R6a gives its placement figures after repair and the overflow under the heavier adjustments of G1, as P3 does; the other variants of the frozen floor plan are in its record. R6's hold figure is the worst over SS and FF after the hold repair on global route wires. From R7's second row on, timing is extracted from the routed wires at the finish stage, hold is the worst at FF, DRC is the sign-off's count of router markers, and area is the sign-off's cell area; R7's route repair ran by hand from the working tree, and R8 ran to detailed route at ``a496abc``. R9b and R9c start from R9's detailed route, and their later stages ran by hand with the scripts of the commit named; R9b's DRC column counts the open nets that sign-off found. R10's row is its global route estimate. "(tree)" marks a run of the working tree before the commit that holds its scripts; its figures are kept for the decision they made, not as results.
+P3 is the study of placement variants on the floor plan of R4; its row gives the variant with R4's own settings, before repair, and the overflow under the heavier adjustments of G1 (the record has every variant). R5 is the first run with the tag holding register and the input port buffers; R5a is its first global route, stopped on overflow, and R5b its global route stage run again with a second setup repair. R1 to R3 give the last stage reached, and R4 has a row for global route and one for the routed database, whose timing is extracted and whose DRC column is the sign-off's count of router markers; R3 was stopped during its hold repair at global route, so only its setup figure is known. R6a gives its placement figures after repair and the overflow under the heavier adjustments of G1, as P3 does; the other variants of the frozen floor plan are in its record. R6's hold figure is the worst over SS and FF after the hold repair on global route wires. From R7's second row on, timing is extracted from the routed wires at the finish stage, hold is the worst at FF, DRC is the sign-off's count of router markers, and area is the sign-off's cell area; R7's route repair ran by hand from the working tree, and R8 ran to detailed route at ``a496abc``. R9b and R9c start from R9's detailed route, and their later stages ran by hand with the scripts of the commit named; R9b's DRC column counts the open nets that sign-off found. R10's row is its global route estimate. E1 to E3 are ECOs onto the late kit update, timed with the update's wire capacitance at the finish stage; E1 ran from a working tree on R9c's database, and E3 is the ECO scripts of ``f71faa4`` on R11's frozen database. R12's timing is its finish stage. "(tree)" marks a run of the working tree before the commit that holds its scripts; its figures are kept for the decision they made, not as results.

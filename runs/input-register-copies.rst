@@ -58,3 +58,21 @@ Two fixes were tried on R11's placement before R12:
 
 - Moving each branch buffer whose farthest load lies more than 90 um away to the centre of its loads, right after the tree is built (working tree, not committed). Six buffers moved, and at the tree's estimate 263 port registers then lay outside the window, against none without the move. The builder's balancing delay buffers are sized for the buffers where it put them, so the move unbalanced the tree. It was dropped.
 - The M5 strap offset for the IR drop, which is R12.
+
+R11: the ECO onto the late kit update
+-------------------------------------
+
+``make signoff`` went on with the ECO of ``c6ec82e`` (slew and hold on placement estimates under the update, the touched nets routed again, then threshold swaps), run E2. With the update's extraction rules the frozen database reads -40.2 ps of SS setup (R9c: -59.7 ps), since the compare paths that lost most to the wire capacitance now have their copies. Repair added or changed 150 cells and routed 242 nets again (route 25.7 minutes on four threads), extraction read -39.9 ps, and 116 threshold swaps brought setup to 0.0 ps. ``make eco-report`` passed: no barred cell before or after, 149 cells added and 117 resized or replaced, SRAM places, grid, outline and pins unchanged, and setup and hold met at SS and FF in both modes with the update's RC. Its sign-off passed slack at every corner (36 items), frozen, routing, DRC and LVS, and failed IR and the clock items of the frozen grid and tree, and slew: 102 pins at SS over 320 ps (worst 345 ps), because the slew repair read placement estimates, which under the update miss the routed slews.
+
+``f71faa4`` therefore lets the ECO's repair read the frozen database's extraction under the update over the estimate, as the repair on routed wires of the frozen flow does. Run E3 is those scripts on R11's frozen database (branch commit ``bed1a78``, the frozen flow of ``c6ec82e`` with the ECO files of ``f71faa4``; make found every frozen stage up to date). Repair added 86 cells and routed 133 nets again (route 27.9 minutes on four threads, no DRT-1231), extraction read -40.3 ps, and 110 threshold swaps brought setup to +0.4 ps with hold at +6.6 ps (SS) and +3.6 ps (FF).
+
+R12: the M5 straps beside the buffer SRAM
+-----------------------------------------
+
+R12 is ``make signoff`` on a clean checkout of ``fcc3143`` with an empty build folder: R11's sources with the M5 straps shifted by 4.32 um, so that a strap pair stands 2.4 um east of the buffer SRAM's grid halo (plan, section Power grid). Shifting them moves the pins on M5 too, so the placement and the tree differ from R11's. The router ended at zero markers after 15 passes in 38 min 21 s on 12 threads (R11: 8 passes, 29 min 52 s), beside R11's ECO, and the flow took 108 minutes. The finish stage read::
+
+    == routed, extracted
+    ss setup wns 0.8 ps tns 0.0 ps hold wns -0.2 ps tns -0.2 ps
+    ff setup wns 145.1 ps tns 0.0 ps hold wns -2.1 ps tns -2.1 ps
+
+Its sign-off passed IR with 1.71% on VDD and 1.76% on VSS, so the strap pair cures the drop beside the buffer SRAM. It failed on timing that R11 meets: hold at FF by 2.1 ps on one endpoint (``u_prefetch_queue/miss_line[9]`` to ``u_prefetch_buffer/held_line[9]``, a net rerouted by the route repair), SS setup on four L2 fill inputs by up to 19.7 ps (the hold buffers that those inputs need at FF, with the input budget counted from the sign-off's mean arrival), and clock net slew at FF on four pins of the same north-west branch (325.8 ps at ``clkbuf_sram_8/A``). R12 is therefore not the frozen database, and its ECO was not run.

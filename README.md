@@ -2,57 +2,62 @@
 
 The L1 data cache's pointer-chase prefetcher of a server core, hardened as one partition on ASAP7 at 0.85 GHz. It learns producer and consumer loads from the committed load stream, probes the L1 for the consumers' lines when a trained producer commits again, fetches missing lines from the L2 into a 32-line prefetch buffer, and promotes a buffered line into the L1 when a demand lookup hits it. A probe that hits the L1 or an MSHR moves on to the producer's next consumer. The block has about 50,000 cells and nine SRAMs in an L-shaped outline, whose north-east notch holds the L1D tag and MSHR block.
 
-![routed block, run R9c](runs/images/routed_r9c.png)
+![routed block, run R11](runs/images/routed_r11.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for the core top level are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The outline was frozen at RTL freeze (`4d883eb`) as a 212.76 um box less a 122.85 um north-east notch (33.34% of the box, 89.91 um arms), and the floor plan was laid out anew from the data flow and reviewed (plan, section Floorplan; design review, sections "Found by the first full pass" and "Floor plan at RTL freeze"). On it the router ends at zero markers in under half an hour on 12 threads (R7: 27 min 43 s), where the first floor plan's had not ended after five hours.
+The design is **not signed off**, and Release 1.0 is not made. The outline was frozen at RTL freeze as a 212.76 um box less a 122.85 um north-east notch (33.34% of the box, 89.91 um arms), and the floor plan was laid out anew from the data flow and reviewed. After the freeze the buffer's demand and invalidation input registers were copied for each group of eight tags (`c6ec82e`, reviewed in the design review's section "Input register copies after freeze"), which removed the tag compare fan-out that every earlier routed run ended on.
 
-The best routed database is run R9c: the placement, tree and detailed route of run R9 (flow of `e4ad804`, RTL `4d883eb`), repaired on its routed wires by the stages of `aa9a3f2` (slew and hold, the touched nets routed again) and `662e457` (setup by threshold swaps that keep every wire), run stage by stage by hand in a build folder of its own (record "Routed runs of the frozen floor plan"). Its whole `signoff run --record` ended in SIGNOFF FAIL with these misses, each in `signoff/pending`:
+Run R11 is `make signoff` on a clean checkout of `c6ec82e` with an empty build folder, in one session: synthesis to GDS in 112 minutes, the whole `signoff run`, every own check, the ECO onto the late kit update and its own sign-off and report, 3 h 40 min in all (record "Input register copies and the first full run"). Its database is the best routed one, and `c6ec82e` is the frozen commit. Setup, hold, slew, routing, DRC and LVS pass at every corner in both modes. It misses, each in `signoff/pending`:
 
-- setup at SS: -0.4 ps on one endpoint (the buffer's `inval_line` through the tag compare to a queue entry);
-- slew: 22 pins over 320 ps at SS (worst 481 ps), 9 at TT, 6 at FF, on tag compare nets that the route after repair detoured;
-- clock pin slew at TT on five `fabric_clk` pins (69.8 ps against 60), and six `scan_out` ports without a buffer. Both are fixed in the flow (`ceb704c`, `f6fdcd5`), but the run that carries the fixes (R10) moved the placement of the tag compare and was stopped at detailed route with -143.7 ps at global route, so no routed run has them yet.
+- IR drop: 2.35% on VDD and 2.10% on VSS against 2%, on the fill register rows beside the buffer SRAM's pin edge, which only one strap pair 8.9 um away feeds.
+- port skew: the L2 fill registers take `core_clk` up to 62.6 ps (SS) after the mean against 58.8 ps, and one clock pin of the same branch reaches 63.6 ps of slew at TT against 60. The own port clock check fails for the same registers.
 
-Everything else that the command judges passed on R9c, among them bench, coverage, mutants, gate-level simulation, equivalence, crossings, hold at every corner, IR drop, routing, DRC and LVS (by tracing, as asap7 allows). The block is one level, so flat timing across levels does not apply. `make signoff` from an empty build folder has not been run through in one session: R9c's last stages ran by hand, and the ECO and its own sign-off have run only as trials (record "Late kit update and its ECO"). Release 1.0 is not made.
+The ECO of R11 (scripts of `f71faa4` on the frozen flow, branch commit `bed1a78`) meets setup and hold under the update's wire capacitance, and its sign-off misses the same IR and clock items on the frozen grid and tree. Commit `fcc3143` moves the M5 straps beside the buffer SRAM for the IR drop; its run R12 is recorded below and is not the frozen database.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| loads searched per cycle | at least 2.0 | 2.0 | bench `test=workload`, sign-off of R9c |
-| probes per cycle, ready high | at least 1.0 | 1.0 | bench `test=workload`, sign-off of R9c |
-| commit to first L1 probe | at most 6 cycles | 6 | bench `test=latency` |
-| demand address to hit | at most 3 cycles | 3 | bench `test=latency` |
-| coverage | 90% of lines and branches | pass | sign-off of R9c |
-| die area (box) | at most 45,300 um2 | 45,266.8 um2 (212.76 x 212.76 um) | sign-off of R9c |
-| notch | a third of the box within half a point | 33.34% | floor plan check |
-| utilization of the L | 52% within one point at the floor plan | 51.9% at the floor plan, 56.2% routed | `scripts/utilization.py`, R9b |
-| setup at SS, routed and extracted | no violation, 30 ps kept for the update | **-0.4 ps**, one endpoint | sign-off of R9c |
-| setup at TT and FF, and in shift mode | no violation | met | sign-off of R9c |
-| hold at SS, TT and FF, both modes | no violation | met (+4.5 ps at FF at the finish stage) | sign-off of R9c |
-| slew | 320 ps | **22 pins over at SS** (worst 481 ps) | sign-off of R9c |
-| clock pin slew at TT | 60 ps | **69.8 ps on five fabric pins** | sign-off of R9c |
-| port registers near the mean clock arrival | within 5% of the period | pass, SS and FF | `scripts/port_clock.tcl`, R9b |
-| router markers, DRC, LVS | none | 0, pass, pass | sign-off of R9 and R9c |
-| router time | two hours or less | 29 minutes to zero markers (R9), 12 threads | record "Routed runs of the frozen floor plan" |
-| IR drop | 2% a rail | pass (R7: 8.2% on one row under the buffer SRAM, fixed by the grid halo) | sign-off of R9 and R9c |
-| SLVT share | at most 28% of cells | 17.33% | `scripts/slvt_share.py`, R9b |
-| scan chains | 16, every flop, shift clean | 16 chains of 614 to 615 flops and one of 60, every bit through | `scripts/scan_shift.py`, R9b |
-| four-state reset | no control output unknown | pass | `scripts/reset_check.sh` |
-| cells | about 50,000 | 50,652 logic cells (56,930 with buffers) | synthesis of `4d883eb` |
-| signal layers | M1 to M7 | M2 to M7, supply pins on M7 | floor plan check |
-| setup at SS with the update's wire capacitance | met after the ECO | **-55.5 ps** after the swaps of the ECO trial on R9b (frozen database under the update: -48.1 ps extracted; +1.4 ps with the kit's RC); the trial's final database lost wires at its swaps, so its report (-6.7 ps setup, -20.3 ps hold) is not a result; not run on R9c | record "Late kit update and its ECO" |
-| barred cells | none after the ECO | none in the frozen database, so none to replace | ECO trials on R8 and R9b |
-| buffer line protocol | model-checked | both models pass | `make model` |
+| target | limit | frozen block (R11, `c6ec82e`) | ECO on the update (R11, `bed1a78`) | source |
+|---|---|---|---|---|
+| loads searched per cycle | at least 2.0 | 2.0 | same RTL | bench `test=workload` |
+| probes per cycle, ready high | at least 1.0 | 1.0 | same RTL | bench `test=workload` |
+| commit to first L1 probe | at most 6 cycles | 6 | same RTL | bench `test=latency` |
+| demand address to hit | at most 3 cycles | 3 | same RTL | bench `test=latency` |
+| coverage and mutants | 90% of lines and branches, mutant bars | pass (survivor 6 listed) | pass | sign-off |
+| setup at SS, func (shift) | no violation | +7.2 ps (+582.0 ps) | ECO_SETUP | sign-off, extracted |
+| setup at TT, FF, func | no violation | +133.4 ps, +143.6 ps | pass | sign-off, extracted |
+| hold at SS, TT, FF, both modes | no violation | +4.3, +4.6, +2.5 ps | pass | sign-off, extracted |
+| slew, capacitance, fanout | kit limits | pass | ECO_ELEC | sign-off |
+| port skew, `core_clk` | 58.8 ps | **62.6 ps SS, 64.9 TT, 68.4 FF** | **65.4 ps SS** | sign-off |
+| clock pin slew at TT | 60 ps | **63.6 ps on one pin** | **69.7 ps** | sign-off |
+| port registers near the mean clock arrival | within 5% of the period | **137 outside at SS** | - | `scripts/port_clock.tcl` |
+| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off |
+| router time | about two hours or less | 29 min 52 s to zero markers, 12 threads | 27 min 52 s incremental, 4 threads | record |
+| IR drop | 2% a rail | **2.35% VDD, 2.10% VSS** | **2.41% VDD, 2.16% VSS** | sign-off |
+| power, TT | reported | 74.6 mW | ECO_POWER | sign-off |
+| die area (box) | at most 45,300 um2 | 45,266.8 um2 (212.76 x 212.76 um) | unchanged | sign-off goals |
+| notch | a third of the box within half a point | 33.34% | unchanged | floor plan check |
+| utilization of the L | 52% within one point at the floor plan | 52.4% at the floor plan, 57.0% routed | ECO_UTIL | `scripts/utilization.py` |
+| SLVT share | at most 28% of cells | 17.10% | ECO_SLVT | `scripts/slvt_share.py` |
+| scan chains | every flop, shift clean | 16 chains (15 of 640 to 641 flops, one of 60), no mismatch | - | `scripts/scan_shift.py` |
+| four-state reset | no control output unknown | pass | - | `scripts/reset_check.sh` |
+| cells | about 50,000 | 51,379 logic cells (57,539 with buffers), cell area 10,025 um2 | ECO_CELLS | synthesis, sign-off |
+| signal layers | M1 to M7 | M2 to M7, supply pins on M7 | unchanged | floor plan check |
+| barred cells | none after the ECO | none in the frozen database | 0 | `scripts/eco_report.py` |
+| instances changed by the ECO | reported | - | ECO_CHANGED | `scripts/eco_report.py` |
+| SRAM places, grid, outline, pins | unchanged by the ECO | - | unchanged | `scripts/eco_report.py`, sign-off frozen |
+| buffer line protocol | model-checked | both models pass | - | `make model` |
 
-Closed: the specification and its review, the Murphi models, the reference model, the full RTL at WINDOW_ENTRIES = 38 (frozen at `4d883eb`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, and a flow from synthesis to GDS that routes to zero markers in half an hour. Estimates now follow the extracted wires within 8 ps (wire capacitance scaled by 1.25), the raw resets' bound is met, and the grid meets the IR share.
+ECO_TIMING_TABLE
+
+Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes from an empty build folder to GDS in under two hours and routes to zero markers in half an hour, the route repair on routed wires, and an ECO that closes setup and hold under the update.
 
 Open:
-- The `lookup_line` and `inval_line` fan-out to the buffer's tag compare is the path that every routed run ends on, and the one that moved R10 to -143.7 ps. A copy of the register for each group of entries is the planned fix; it is an RTL change after freeze and has not been made.
-- Repair on routed wires routes every touched net again, and rerouted nets detour (R9: -8.6 ps to -152.6 ps). Setup is now repaired last by threshold swaps, which keep the wires, but the slew repair still runs before the reroute, which leaves the slew misses above.
-- A routed run with the scan output buffers and the moved fabric pins, then `make signoff` from an empty build folder in one session, the ECO on that database with its own sign-off, the hand-off views and Release 1.0.
-- The 30 ps setup margin for the update is not held by the flow; the plan states that the update's ECO carries the whole loss.
+- IR drop beside the buffer SRAM: the M5 straps are moved in `fcc3143`, and its run R12 is not signed off (see below).
+- Port skew of the L2 fill registers: the tree builder places the branch buffers of the register tree near the clock pin, and two of them drive leaves up to 128 um away in the west arm's north tip. Moving them after the tree unbalanced it. A tree with a branch for that tip is not built yet.
+- The hand-off views were written from R11 (`make views`), which is not signed off. `make eco-views` has not run.
+- Release 1.0 and the tag `v1.0` are not made, because no miss has yet had three different attempts.
+- The 30 ps setup margin for the update is not held by the flow; the plan states that the update's ECO carries the whole loss (40.2 ps on R11).
 - Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage shares with the route repair and global route stages.
 - Mutant survivor 6 and the fail-once of design review case D1 are reached only by resets shorter than the interface allows (record "Mutants"). Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
