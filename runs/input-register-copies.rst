@@ -76,3 +76,13 @@ R12 is ``make signoff`` on a clean checkout of ``fcc3143`` with an empty build f
     ff setup wns 145.1 ps tns 0.0 ps hold wns -2.1 ps tns -2.1 ps
 
 Its sign-off passed IR with 1.71% on VDD and 1.76% on VSS, so the strap pair cures the drop beside the buffer SRAM. It failed on timing that R11 meets: hold at FF by 2.1 ps on one endpoint (``u_prefetch_queue/miss_line[9]`` to ``u_prefetch_buffer/held_line[9]``, a net rerouted by the route repair), SS setup on four L2 fill inputs by up to 19.7 ps (the hold buffers that those inputs need at FF, with the input budget counted from the sign-off's mean arrival), and clock net slew at FF on four pins of the same north-west branch (325.8 ps at ``clkbuf_sram_8/A``). R12 is therefore not the frozen database, and its ECO was not run.
+
+Sign-off records of R11 and E3
+------------------------------
+
+``signoff run --record`` ran on R11's frozen database and on E3, from the checkout of ``bed1a78`` with the pending rows of R11 and its ECO (``runs/excerpts/r11_e3_signoff_record.txt``, figures in ``runs/signoff.csv``). A first start of both beside R12's sign-off was killed by the kernel for lack of memory and was run again alone. Both ended in SIGNOFF OPEN:
+
+- R11: 26 checks passed; IR (2.35% VDD, 2.10% VSS) and clocks (port skew 62.6 ps at SS, clock pin slew 63.6 ps at TT on one pin) open. Power 74.6 mW.
+- E3: 27 checks passed, among them slack at every corner in both modes, electrical (the slew misses of E2 are gone), frozen, routing, DRC and LVS; IR (2.41% VDD, 2.16% VSS) and clocks (port skew 66.0 ps at SS, clock pin slew 69.7 ps at TT) open. Power 75.5 mW, cell area 10,037 um2. Its utilization is 57.0% routed and its SLVT share 17.25%.
+
+``make views`` wrote the hand-off views from R11 and ``make eco-views`` from E3. Neither database is signed off.

@@ -177,7 +177,7 @@ The 554 changed cells put 1,341 nets into the incremental route, which took 77 m
 Open
 ----
 
-- The ECO has not closed setup under the update on any routed database of this block, and ``make eco-signoff`` has not run.
+- Closed since: the ECO closes setup and hold under the update on R11's database (runs E2 and E3, record "Input register copies and the first full run"), and ``make eco-signoff`` has run on both.
 - Legalization with every other cell locked failed on four cells of ``gcd``, whose core is nearly full once setup repair adds buffers (DPL-0036). The block's core is about 56% full, and the trial on R6 legalized 1,876 cells.
 - The sign-off configuration ``signoff/l1d_prefetch_eco.toml`` passed ``signoff validate``. ``signoff run --early`` on R6's legalized placement passed sdc, constrained, exceptions and taps and failed lock: the locked limits file now carries the outline goal, which this branch's copy lacks.
 - Its ``[frozen]`` keeps ports, pins, pin order, outline and the clock tree. Logic is not kept, because a twin with an inverter is not among the changes that the frozen check allows, and placement is not kept, because legalization moves new and changed cells.

@@ -4,16 +4,34 @@ l1d_prefetch,bench_cycles,4698
 l1d_prefetch,bench_demand_to_hit_cycles,3
 l1d_prefetch,bench_probe_per_cycle,1
 l1d_prefetch,bench_search_per_cycle,2
-l1d_prefetch,cell_area_um2,9786.02
+l1d_prefetch,cell_area_um2,10024.9
 l1d_prefetch,core_area_um2,44375.1
 l1d_prefetch,die_area_um2,45266.8
 l1d_prefetch,excepted_endpoints,312
 l1d_prefetch,exceptions,9
-l1d_prefetch,hold_slack_ns,0.004493
+l1d_prefetch,hold_slack_ns,0.002505
 l1d_prefetch,max_delays_ns,1.176
 l1d_prefetch,period_ns,1.176
-l1d_prefetch,power_mw,74.2216
-l1d_prefetch,setup_slack_ns,-0.000416
-l1d_prefetch,synth_cells,56930
-l1d_prefetch,timed_endpoints,40079
-l1d_prefetch,wire_length_um,933785
+l1d_prefetch,power_mw,74.6115
+l1d_prefetch,setup_slack_ns,0.007244
+l1d_prefetch,synth_cells,57539
+l1d_prefetch,timed_endpoints,41627
+l1d_prefetch,wire_length_um,875142
+l1d_prefetch_eco,bench_commit_to_probe_cycles,6
+l1d_prefetch_eco,bench_cycles,4698
+l1d_prefetch_eco,bench_demand_to_hit_cycles,3
+l1d_prefetch_eco,bench_probe_per_cycle,1
+l1d_prefetch_eco,bench_search_per_cycle,2
+l1d_prefetch_eco,cell_area_um2,10036.6
+l1d_prefetch_eco,core_area_um2,44375.1
+l1d_prefetch_eco,die_area_um2,45266.8
+l1d_prefetch_eco,excepted_endpoints,312
+l1d_prefetch_eco,exceptions,9
+l1d_prefetch_eco,hold_slack_ns,0.003603
+l1d_prefetch_eco,max_delays_ns,1.176
+l1d_prefetch_eco,period_ns,1.176
+l1d_prefetch_eco,power_mw,75.4711
+l1d_prefetch_eco,setup_slack_ns,0.00044
+l1d_prefetch_eco,synth_cells,57539
+l1d_prefetch_eco,timed_endpoints,41627
+l1d_prefetch_eco,wire_length_um,875636
