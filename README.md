@@ -64,7 +64,7 @@ Closed: the specification and its review, the Murphi models, the reference model
 Open:
 - IR drop beside the buffer SRAM: the shifted M5 straps of `fcc3143` pass (R12), and wait for a run that also closes hold and port skew.
 - Port skew of the L2 fill registers: the tree builder places the branch buffers of the register tree near the clock pin, and two of them drive leaves up to 128 um away in the west arm's north tip. Moving them after the tree unbalanced it. A tree with a branch for that tip is not built yet.
-- The hand-off views were written from R11 (`make views`), which is not signed off. `make eco-views` has not run.
+- The hand-off views were written from R11 (`make views`) and from E3 (`make eco-views`), neither of which is signed off.
 - Release 1.0 and the tag `v1.0` are not made, because no miss has yet had three different attempts.
 - The 30 ps setup margin for the update is not held by the flow; the plan states that the update's ECO carries the whole loss (40.2 ps on R11).
 - Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage shares with the route repair and global route stages.
