@@ -112,6 +112,108 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# PORT REGISTER TRIM
+# Long branch nets of the tree are buffered first. Port registers that are
+# still early against the mean arrival then get a buffer of their own behind
+# their leaf, one stage a pass.
+repair_clock_nets -max_wire_length $clock_max_wire_length
+estimate_parasitics -placement
+
+set trim_clock_pins {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[lsearch -exact $trim_excluded_ports [regsub {\[.*} [get_full_name $port] {}]] >= 0} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^S?DF} [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    dict set trim_clock_pins [get_full_name $clock_pin] [sta::sta_to_db_inst $cell]
+  }
+}
+
+# Deviation from the mean in ps, lowest and highest over the corners.
+proc port_register_deviations {clock clock_pins} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set deviations {}
+  dict for {pin corners} $pins {
+    set pin_name [sta::get_full_name $pin]
+    if {![dict exists $clock_pins $pin_name]} {
+      continue
+    }
+    set values {}
+    dict for {corner time} $corners {
+      lappend values [expr {($time - [dict get $means $corner]) * 1e12}]
+    }
+    dict set deviations $pin_name [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $deviations
+}
+
+set trim_index 0
+for {set pass 0} {$pass < $trim_passes} {incr pass} {
+  set deviations [port_register_deviations core_clk $trim_clock_pins]
+  set groups {}
+  dict for {pin_name range} $deviations {
+    lassign $range low high
+    if {$low < -$trim_limit && $high < 0} {
+      set inst [dict get $trim_clock_pins $pin_name]
+      set net [[$inst findITerm $register_clock_pin] getNet]
+      dict lappend groups [$net getName] $inst
+    }
+  }
+  if {[dict size $groups] == 0} {
+    break
+  }
+  dict for {net_name insts} $groups {
+    set feed [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] clkbuf_trim_$trim_index]
+    set net [odb::dbNet_create $block clknet_trim_$trim_index]
+    $net setSigType CLOCK
+    [$buffer findITerm $cts_buffer_input] connect $feed
+    [$buffer findITerm $cts_buffer_output] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      set term [$inst findITerm $register_clock_pin]
+      $term disconnect
+      $term connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+    incr trim_index
+  }
+  estimate_parasitics -placement
+}
+
+set deviations [port_register_deviations core_clk $trim_clock_pins]
+set channel [open $reports/port_register_trim.rpt w]
+puts $channel "# $trim_index trim buffers; port registers outside $trim_limit ps of the mean"
+dict for {pin_name range} $deviations {
+  lassign $range low high
+  if {$low < -$trim_limit || $high > $trim_limit} {
+    puts $channel [format "%s %.1f %.1f" $pin_name $low $high]
+  }
+}
+close $channel
+
+# The port references are chosen again against the trimmed tree.
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
 report_timing_summary "clock tree, before repair" $timing_report
 
 repair_design -max_utilization $repair_max_utilization

@@ -34,6 +34,87 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_utilization $repair_max_utilization \
   {*}$repair_timing_options
 
+# HOLD SWAPS
+# Repair on routed wires fixes hold with a 5 ps margin on estimated wires,
+# and the rerouted nets of R12 then read 2.1 ps short at FF. A cell on a
+# failing hold path that moves to a slower flavour gains delay with its wires
+# kept. A swap stays only if setup holds the margin at every corner.
+proc slower_flavour {master} {
+  set name [$master getName]
+  if {[regsub {_75t_SL$} $name {_75t_L} slower] == 0 && [regsub {_75t_L$} $name {_75t_R} slower] == 0} {
+    return ""
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */$slower] 0]
+  if {$lib_cell eq "" || [get_property $lib_cell dont_use]} {
+    return ""
+  }
+  return $lib_cell
+}
+
+proc worst_setup {} {
+  set worst ""
+  foreach corner $::corners {
+    set slack [sta::worst_slack_scene $corner max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc endpoint_slack {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports $name]
+  }
+  return [get_property $object slack_min]
+}
+
+set setup_floor [expr {min([worst_setup], $setup_margin * 1e-12)}]
+set tried {}
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set changed 0
+  foreach end $ends {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      set slower [slower_flavour $master]
+      if {$slower eq ""} {
+        continue
+      }
+      set before [endpoint_slack $endpoint]
+      replace_cell $cell $slower
+      if {[worst_setup] < $setup_floor || [endpoint_slack $endpoint] <= $before} {
+        replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
 proc footprint {master} {
   regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} family
   return [list $family [$master getWidth] [$master getHeight]]
@@ -55,7 +136,7 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} {
   utl::error FLW 82 "threshold swaps removed cells"
 }
-report_timing_summary "$swapped cells swapped to a faster flavour" $timing_report
+report_timing_summary "$swapped cells swapped to another flavour" $timing_report
 set channel [open $::env(SWAPS).tmp w]
 foreach inst [$block getInsts] {
   if {[dict get $masters [$inst getName]] ne [$inst getMaster]} {

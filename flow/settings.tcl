@@ -115,7 +115,11 @@ set ground_pins {^VSS$ ^VSSE$}
 # crosses the buffer SRAM on M6, so the M6 pitch stays at or above 4.32 um.
 set pdn_rail_width 0.018
 set pdn_rail_pitch 0.54
-set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+# The M5 offset puts a strap pair 2.4 um east of the buffer SRAM's halo. With
+# an offset of 0.3 um the nearest strap stood 8.9 um east of it, the rows of
+# the fill registers along the SRAM's pin edge were fed from one side only,
+# and R11 dropped 2.35% there (VDD) against the 2% share.
+set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 4.62}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
 set pdn_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
 set pdn_m6_min_pitch_over_buffer 4.32
@@ -181,13 +185,28 @@ set update_cap_scale {M1 1.12 M2 1.12 M3 1.12 M4 1.12 M5 1.12 M6 1.08 M7 1.08}
 # wire estimate. Of the trees tried on the placed netlist, this one held every
 # register within 43 ps of the mean arrival at SS before repair (sd 15 ps);
 # one clustering level with BUFx12f leaves spread them over 150 ps. The
-# SRAMs' clock pins are hung on the register tree after it is built. The tree
+# SRAMs' clock pins are hung on the register tree after it is built. Buffers
+# every 60 um along the branches, 30 um at branch points, shortened the
+# longest branch nets, and the latest port registers went from 64.7 to
+# 37.5 ps after the mean at SS on the placement of R12. The tree
 # gets no double-spacing rule: in R6 global route took 56 extra rounds and
 # dropped the rule on the tag clock nets one by one to clear the tag area.
 set cts_options {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50
   -sink_clustering_buffer BUFx16f_ASAP7_75t_L -sink_clustering_levels 2 -repair_clock_nets
-  -apply_ndr none}
+  -distance_between_buffers 60 -branching_point_buffers_distance 30 -apply_ndr none}
+
+# Long branch nets of the tree are buffered after it is built, and port
+# registers more than the trim limit early get a buffer stage behind their
+# leaf, at most three. Routing added about 12 ps to the port registers at the
+# far end of long branch nets in R11, so the limit at the tree is 25 ps of
+# the 58.8 ps window.
+set clock_max_wire_length 60
+set trim_limit 25.0
+set trim_passes 3
+set trim_buffer BUFx16f_ASAP7_75t_L
+set trim_excluded_ports {core_clk fabric_clk core_rst_n fabric_rst_n scan_en scan_in scan_out}
+set register_clock_pin CLK
 set cts_buffer_input A
 set cts_buffer_output Y
 set sram_buffer_gap 2.5          ;# from the SRAM's pin edge, past its halo
