@@ -222,7 +222,7 @@ Power grid
 
     The core straps stop at a halo round each SRAM. That halo is 1.46 um, two rows less than the 2 um placement halo, so the rail of every row outside the placement halo crosses a strap end and gets its vias. With both halos at 2 um, the row under the buffer SRAM had its VDD rail on the halo's edge, was fed only from beyond the SRAM's width, and dropped 8.2% in run R7; the rest of the block read at most 1.88%.
 
-    The rows along the buffer SRAM's pin edge hold the fill registers and the hold buffers of the L2 fill inputs, the densest current in the block. With the M5 straps starting 0.3 um from the core's edge, the nearest strap pair stands 8.9 um east of that SRAM's grid halo, those rows are fed from one side only, and run R11 dropped 2.35% (VDD) there against the 2% share. Starting the straps at 4.62 um puts a pair 2.4 um from the halo, and run R12 then read 1.71%. That offset is not in the frozen flow, because R12's placement and tree, which the shifted M5 pins changed, missed hold and port skew (known weakness).
+    The rows along the buffer SRAM's pin edge hold the fill registers and the hold buffers of the L2 fill inputs, the densest current in the block. With the M5 straps starting 0.3 um from the core's edge, the nearest strap pair stands 8.9 um east of that SRAM's grid halo, those rows are fed from one side only, and run R11 dropped 2.35% (VDD) there against the 2% share. Starting the straps at 4.62 um puts a pair 2.4 um from the halo, and run R12 then read 1.71%. The flow starts them there since run R13.
 
 Implementation flow
 -------------------
@@ -236,17 +236,22 @@ synthesis      Yosys with ``read_slang``, SS Liberty, LVT first with RVT and SLV
 floor plan     L-shaped die and rows, SRAM pairs, pins by group, scan flop swap, taps and power grid
 placement      global placement, scan stitching by location, legalization, a buffer on each input port
                and scan output, repair at SS and FF
-clock tree     one tree a clock, SRAM clock buffers, the SDC read again, setup and hold repair
+clock tree     one tree a clock, SRAM clock buffers, long clock nets buffered, early port registers
+               trimmed, the SDC read again, setup and hold repair
 global route   route with no overflow allowed, repair on routed wire estimates, incremental route
 detailed route M2 to M7 on 12 threads, to the router's limit of 64 passes (run record "Detailed route")
 route repair   extraction of the routed wires, slew and hold repair on them with only new and resized
                cells legalized, the touched nets routed again in a session of their own, then a
-               second extraction and setup repair by threshold swaps, which keep every wire
+               second extraction, setup repair by threshold swaps to faster flavours and hold
+               repair by swaps to slower ones, both of which keep every wire
 finish         fill, database, DEF, netlist, extraction and SPEF, timing at SS and FF, GDS
 ============== ========================================================================================
 
 Clock trees
-    Each clock gets its own tree, built with BUFx12f and BUFx16f buffers, BUFx16f leaves in two clustering levels, and its wires estimated with the M5 values, since the kit's average clock wire is three times as resistive. The tree builder would put the nine SRAMs on a macro tree of their own, clocked apart from the registers around them. Their clock pins are therefore taken off ``core_clk`` before the tree is built. Each SRAM then gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer of registers on that leaf's feed net, so that it is clocked with its neighbours. The SDC is read again once the tree is built, so that the port budgets count from the mean arrival at the registers. Port registers must sit within 5% of the period of that mean (59 ps for ``core_clk``, 125 ps for ``fabric_clk``), at SS and at FF.
+    Each clock gets its own tree, built with BUFx12f and BUFx16f buffers, BUFx16f leaves in two clustering levels, and its wires estimated with the M5 values, since the kit's average clock wire is three times as resistive. The tree builder would put the nine SRAMs on a macro tree of their own, clocked apart from the registers around them. Their clock pins are therefore taken off ``core_clk`` before the tree is built. Each SRAM then gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer of registers on that leaf's feed net, so that it is clocked with its neighbours. The SDC is read again once the tree is built, so that the port budgets count from the mean arrival at the registers. Port registers must sit within 5% of the period of that mean (59 ps for ``core_clk``, 125 ps for ``fabric_clk``), at SS, TT and FF.
+
+Port register trim
+    The tree builder stops splitting the register tree when a region holds 15 leaf buffers or fewer, and in the L-shaped outline such a region can span most of an arm. A bottom branch buffer then drives up to 18 leaf buffers over 100 um or more, the leaves at the far end see edges of 180 to 250 ps, and their registers come late. Routing makes those long nets slower still: in run R11 the L2 fill registers were 51 ps after the mean at the tree's estimate and 62.6 ps after it routed. The tree is therefore built with buffers every 60 um along its branches (30 um at branch points), and once it stands every clock net longer than 60 um is buffered. That brings the late registers in, but it moves the mean later, and registers on short branches are then up to 58 ps early. Each port register of ``core_clk`` that is more than 25 ps early at both corners gets a buffer stage of its own behind its leaf, one stage a pass and three passes at most. On the placement of run R12 this held every port register between -25.0 and +20.8 ps of the mean at SS and between -12.6 and +23.3 ps at FF, at the tree's wire estimate (run record "Port register clock"). The 25 ps limit leaves the rest of the 58.8 ps window to routing and to the late kit update.
 
 Scan enable in the flow
     The flow reads the functional SDC with ``scan_en`` left free, so that repair also sees the shift paths and fixes their hold. Its setup is not held to the core period, because ``scan_en`` changes only between shift and capture at the 10 ns shift clock. Sign-off reads the same SDC with ``scan_en`` held low, and the shift SDC with it held high and both raw resets held inactive, as they are while the chains shift.
@@ -255,7 +260,7 @@ Wire estimates
     Every estimate before extraction takes the kit's layer capacitance times 1.25. With the kit's own figures the routed block of run R7 read 81 ps better at the placement estimate than after extraction (-29.0 ps against -110.4 ps of SS setup), so repair at global route met setup on paper and left it to the routed wires; with 1.3 the estimate read 25 ps worse. The late kit update's factors multiply this one.
 
 Repair margins
-    Setup is repaired to zero slack and hold to 10 ps, after the tree and on global route wires. On the extracted routed wires, slew and hold are repaired first, hold to 5 ps, and each net that this changes is estimated from placement, since the router's guides miss some pins. Every net touched is routed again, and rerouted nets detour round the wires already drawn: in run R9 a repair of 239 cells rerouted 466 nets and took setup from -8.6 ps to -152.6 ps. Setup on the routed wires is therefore repaired last, and only by swapping cells to a faster threshold flavour, which the kit draws with the same metal, so no wire changes (run R9b: -64.7 ps to -0.4 ps with seven swaps). The swaps are chosen in a timing session and made in a session without the router, because the incremental global route that a swap needs in the timing session drops the wires of the nets that it marks. The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route and routed wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. Slew and setup repair may not, since slew repair in R7 took an HB1xp67 as a load buffer and its 913 ps edge cost 330 ps on one path. The flow repairs setup to zero slack and does not hold the 30 ps kept for the late kit update, so the update's ECO carries its whole loss (40.2 ps of SS setup on the extracted database of run R11). The ECO repairs slew and hold on the frozen database's extraction under the update, routes the touched nets again and then takes setup back by threshold swaps, as the repair on routed wires does. Resizing for setup before that route was tried and lost far more to the detours of the rerouted nets than it gained (run record "Late kit update and its ECO"). A margin of 30 ps at every repair would add buffers and upsized cells across the block, in the areas where the router is already short.
+    Setup is repaired to zero slack and hold to 10 ps, after the tree and on global route wires. On the extracted routed wires, slew and hold are repaired first, hold to 5 ps, and each net that this changes is estimated from placement, since the router's guides miss some pins. Every net touched is routed again, and rerouted nets detour round the wires already drawn: in run R9 a repair of 239 cells rerouted 466 nets and took setup from -8.6 ps to -152.6 ps. Setup on the routed wires is therefore repaired last, and only by swapping cells to a faster threshold flavour, which the kit draws with the same metal, so no wire changes (run R9b: -64.7 ps to -0.4 ps with seven swaps). The swaps are chosen in a timing session and made in a session without the router, because the incremental global route that a swap needs in the timing session drops the wires of the nets that it marks. Hold misses left after that route are closed the same way, by moving cells of the failing path to a slower flavour, and a swap stays only if setup holds at every corner (on R12's routed database: -2.1 ps of FF hold to +2.1 ps with four swaps). The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route and routed wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. Slew and setup repair may not, since slew repair in R7 took an HB1xp67 as a load buffer and its 913 ps edge cost 330 ps on one path. The flow repairs setup to zero slack and does not hold the 30 ps kept for the late kit update, so the update's ECO carries its whole loss (40.2 ps of SS setup on the extracted database of run R11). The ECO repairs slew and hold on the frozen database's extraction under the update, routes the touched nets again and then takes setup back by threshold swaps, as the repair on routed wires does. Resizing for setup before that route was tried and lost far more to the detours of the rerouted nets than it gained (run record "Late kit update and its ECO"). A margin of 30 ps at every repair would add buffers and upsized cells across the block, in the areas where the router is already short.
 
 Sizes and margins
 -----------------

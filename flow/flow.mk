@@ -171,7 +171,7 @@ $(FLOW_BUILD)/5_4_route.spef: $(FLOW_BUILD)/5_4_route.odb flow/extract.tcl
 	mv $@.tmp $@
 
 $(FLOW_BUILD)/5_5_swap.inputs: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.spef flow-force
-	@$(call flow_stamp,$@,$< $(FLOW_BUILD)/5_4_route.spef $(FLOW_CONSTRAINTS) flow/route_swap.tcl flow/timing.tcl,ROUTING LAYERS|REPAIR|REPAIR ON ROUTED WIRES)
+	@$(call flow_stamp,$@,$< $(FLOW_BUILD)/5_4_route.spef $(FLOW_CONSTRAINTS) flow/route_swap.tcl flow/timing.tcl,ROUTING LAYERS|REPAIR|REPAIR ON ROUTED WIRES|THRESHOLD SWAPS)
 
 $(FLOW_BUILD)/5_5_swap.odb: $(FLOW_BUILD)/5_5_swap.inputs flow/apply_swaps.py
 	@$(call flow_run,5_5_swap,$(FLOW_ENV) INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF=$(FLOW_BUILD)/5_4_route.spef SWAPS=$(FLOW_BUILD)/5_5_swaps.txt $(OPENROAD) -no_init -exit flow/route_swap.tcl)

@@ -31,6 +31,25 @@ foreach inst [$block getInsts] {
 # flow/apply_swaps.py makes them on the routed database in a session
 # without the router.
 global_route -start_incremental
+
+# CLOCK SLEW SWAPS
+# The tree builder keeps its buffers out of the inner corner's blocked rows,
+# so in R13 one leaf buffer stood 20 um south of its registers and their
+# clock pins saw 60.2 ps at TT against the 60 ps limit. The driver of a
+# clock net whose register clock pins exceed the limit at SS, where edges are
+# slower than at TT, moves to the fastest flavour.
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_pin_slew_limit} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  if {[regsub {_75t_[LR]$} [$master getName] {_75t_SL} fastest]} {
+    replace_cell $cell [lindex [get_lib_cells */$fastest] 0]
+  }
+}
+
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_utilization $repair_max_utilization \
   {*}$repair_timing_options
 

@@ -242,6 +242,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # on routed wires is 5 ps.
 set route_hold_margin 5.0
 
+# THRESHOLD SWAPS
+set clock_pin_slew_limit 60.0     ;# sign-off's limit at TT, applied at SS
+
 # DETAILED ROUTE
 # The router's first pass took 75 minutes on 8 threads, so it gets 12 of the
 # machine's 15. Its result depends on the thread count, which stays fixed.
