@@ -322,5 +322,4 @@ These were found by reasoning, by the protocol models or while writing the bench
 - The walker's duplicate compare does not wait for the buffer's answer, so a candidate can be dropped for a line that the walker then does not probe.
 - ``ahb_hsize`` is ignored, so a byte or halfword write writes the whole register.
 - Routing is congested where the L bends. Wires between the arms, from the demand pins and to both inner edges of the notch cross the tag logic that the plan puts at the inner corner, and the router has not converged there (run records "Placement spread study" and "Detailed route").
-- The grid feeds the rows along the buffer SRAM's pin edge from one side, and the frozen block drops 2.35% there (run R11). The shifted M5 straps that cure it (run R12) are not in the frozen flow.
-- The register tree's branch buffers stand near the clock pin, so the L2 fill registers in the west arm's north tip take ``core_clk`` up to 62.6 ps after the mean at SS, beyond the 58.8 ps window of the port registers (run R11).
+- The tree builder keeps its buffers out of the inner corner's blocked rows, so a leaf buffer there can stand 20 um from its registers. In run R13 one such leaf gave 60.2 ps clock edges at TT against the 60 ps limit, and the threshold swap that now takes its driver to SLVT leaves a margin of about 0.8 ps. Leaf buffers are not yet moved back to their registers before the port register trim.
