@@ -105,3 +105,12 @@ hold slack, FF                         +2.5             +4.8
 The two clock pins over the limit hang on one leaf, ``clknet_leaf_70_core_clk_regs``, whose buffer stands at (90.2, 64.5) um while its 20 registers lie between y 80 and 88 um. The tree builder put it there: it keeps its buffers out of blocked rows, and the rows within 25 um of the inner corner are three quarters blocked, so it moved the buffer to the edge of that area, 20 um from its registers. The 67 um leaf net then gives 60.2 ps edges at the far registers at TT and 62.4 ps at SS.
 
 The threshold swap stage now also moves the driver of any clock net whose register clock pins see more than 60 ps at SS, where edges are slower than at TT, to the fastest flavour. On R13 that is this one leaf buffer, and in a timing session at TT with the sign-off's SPEF it took the worst pin from 60.24 to 59.17 ps. This is a small margin, and the cause, the buffer's place, is not removed. Moving displaced leaf buffers back to their registers before the trim would cure it, but it changes the tree and needs a run from the tree stage (about three and a half hours with the sign-off and the ECO), so it is listed as a known weakness.
+
+R13b and the ECO E4
+-------------------
+
+R13b is ``make signoff`` at ``4633a2f`` in R13's build folder. Only the threshold swap stage and the stages after it ran again, since no earlier stage's inputs changed. The swap stage moved ``clkbuf_leaf_70_core_clk_regs`` to SLVT (and one OR4x2 for setup, as in R13). ``signoff run --record`` on it, with the pending rows of the frozen block removed, ended in SIGNOFF PASS with 28 checks passed (``runs/excerpts/r13b_signoff_record.txt``). The worst clock pin reads 59.2 ps at TT, port skew 45.1 ps at SS, IR drop 1.55% (VDD) and 1.71% (VSS), setup +1.5 ps at SS and hold +4.8 ps at FF. Every own check passed: reset check, scan shift (16 chains, no mismatch), utilization (52.4% at the floor plan, 57.0% routed), SLVT share (17.21%) and port clock at SS and FF.
+
+The ECO E4 ran within the same ``make signoff``. The frozen database reads -48.9 ps of SS setup under the update's wire capacitance. The ECO replaced no barred cell (the frozen database has none), added 71 cells for slew and hold, routed 113 nets again in 22 min 36 s on 4 threads, and then took setup back with 69 threshold swaps, one of them the clock buffer ``clkbuf_leaf_58_core_clk_regs``, whose registers' clock pins had passed 60 ps at SS under the update. It ends at 0.0 ps of SS setup, +11.1 ps of SS hold and +2.0 ps of FF hold (``runs/excerpts/e4_eco_report.txt``). The leaf of R13's slew miss, already SLVT, reads 62.3 ps at TT under the update (a timing session at TT on the ECO's own extraction), so the ECO's clock pin slew stays open under its row in ``signoff/pending``.
+
+While the ECO's sign-off ran, ``make eco-report`` and ``make eco-views`` were started side by side in the same build folder. Both evaluated the synthesis stamp at once, and one of them rewrote it and ran synthesis again. The new netlist was byte for byte the same as before (and as R11's and R12's), but the ECO's sign-off was already running and may have read the netlist while it was being written. ``eco-views`` failed on the race and was run again alone. Two make runs must not share a build folder.
