@@ -12,7 +12,7 @@ The frozen block is **signed off**: `signoff run --record` on run R13b (commit `
 
 R13 is `make signoff` on a clean checkout of `1cfabc3` with an empty build folder. Synthesis to GDS took 99 minutes, the detailed router 30 min 37 s to zero markers on 12 threads. Its sign-off failed only one clock pin slew, 60.2 ps at TT on a leaf whose buffer the tree builder had put 20 um from its registers. `4633a2f` moves the driver of such a clock net to SLVT in the threshold swap stage, and R13b is `make signoff` at that commit in R13's build folder: because the stages are redone by the content of their inputs, only the swap stage and those after it ran again, so its stage inputs are those of a build from empty at `4633a2f`, which was not run on its own. That database is the frozen one. The RTL is that of `c6ec82e` (input register copies after the freeze). The fixes since R11 are in the record "Port register clock": buffers along the clock tree's branches, long clock nets buffered after the tree, early port registers trimmed by a buffer stage, the M5 strap pair beside the buffer SRAM, and hold repair by threshold swaps on the routed wires.
 
-| target | limit | frozen block (R13, `4633a2f`) | ECO on the update (E4) | source |
+| target | limit | frozen block (R13b, `4633a2f`) | ECO on the update (E4, `4633a2f`) | source |
 |---|---|---|---|---|
 | loads searched per cycle | at least 2.0 | 2.0 | same RTL | bench `test=workload` |
 | probes per cycle, ready high | at least 1.0 | 1.0 | same RTL | bench `test=workload` |
