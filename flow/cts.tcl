@@ -38,6 +38,73 @@ if {[llength $sram_clocks] != $sram_count} {
 # tree is routed.
 clock_tree_synthesis {*}$cts_options
 
+# LEAF BUFFERS
+# A buffer of the tree whose loads are two or more sinks (registers, clock
+# gates) and no buffer, and that lies further than leaf_buffer_max_offset
+# from their centre, is moved to that centre unless a macro covers it. The
+# repair's detailed placement below legalizes it to the nearest free site.
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set leaf_lines {}
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_*" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm $cts_buffer_output] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  set leaf 1
+  foreach term [$net getITerms] {
+    set load [$term getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    if {[string match "clkbuf_*" [$load getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$load getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$leaf || $count < 2} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] old_x old_y
+  set offset [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  if {$offset <= $leaf_buffer_max_offset} {
+    continue
+  }
+  set covered 0
+  foreach box $macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set covered 1
+    }
+  }
+  set moved [expr {$covered ? "kept" : "moved"}]
+  if {!$covered} {
+    $inst setLocation $x $y
+  }
+  lappend leaf_lines [format "%s %s %d sinks %.1f um (%.1f %.1f) -> (%.1f %.1f)" $moved [$inst getName] $count \
+    $offset [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set channel [open $reports/leaf_buffers.rpt w]
+puts $channel "# leaf buffers further than $leaf_buffer_max_offset um from the centre of their sinks"
+puts $channel [join $leaf_lines \n]
+close $channel
+
 # Each SRAM is clocked from the leaf buffer of the core_clk tree, ahead of any
 # clock gate, that lies nearest its clock pin and clocks registers.
 set leaves {}
@@ -57,7 +124,6 @@ foreach inst [$block getInsts] {
 if {[llength $leaves] == 0} {
   utl::error FLW 22 "no register leaf buffers of $sram_clock_net found"
 }
-set dbu [$block getDbUnitsPerMicron]
 set hung {}
 set index 0
 foreach inst $sram_clocks {

@@ -265,8 +265,9 @@ report_timing_summary "[llength $banned] barred cells replaced" $timing_report
 # REPAIR UNDER THE UPDATE
 # Slew and hold here, setup by threshold swaps after the route, as in the
 # repair on routed wires of the frozen flow. The kit's hold buffers serve
-# hold repair alone.
-repair_design -max_utilization $repair_max_utilization
+# hold repair alone. Slew is repaired to the ECO's margin under the limit,
+# since the nets routed again shift the extraction of their neighbours.
+repair_design -max_utilization $repair_max_utilization -slew_margin $eco_slew_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
   -max_utilization $repair_max_utilization {*}$repair_timing_options

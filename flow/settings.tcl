@@ -202,6 +202,15 @@ set cts_options {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BU
 # far end of long branch nets in R11, so the limit at the tree is 25 ps of
 # the 58.8 ps window.
 set clock_max_wire_length 60
+
+# The tree builder keeps its buffers out of placement blockages, the inner
+# corner's capped rows among them. On the placement of R13 this left 207 leaf
+# buffers 10 to 44 um from the centre of their sinks, most of them stacked
+# along the capped area's edges, and the leaf clknet_leaf_70_core_clk_regs,
+# 19 um from its registers, reached 60.2 ps of clock pin slew at TT routed. A
+# leaf buffer further than this from the centre of its sinks is moved there
+# and legalized with the repair.
+set leaf_buffer_max_offset 10.0
 set trim_limit 25.0
 set trim_passes 3
 set trim_buffer BUFx16f_ASAP7_75t_L
