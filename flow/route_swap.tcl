@@ -89,16 +89,13 @@ proc endpoint_slack {name} {
   return [get_property $object slack_min]
 }
 
-set setup_floor [expr {min([worst_setup], $setup_margin * 1e-12)}]
-set tried {}
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set changed 0
-  foreach end $ends {
-    set endpoint [get_full_name [get_property $end endpoint]]
+# The failing paths are read into names before any swap, since a swap
+# updates the timing graph and leaves the path objects of the search
+# dangling: in R14 reading one after a swap crashed the session.
+proc failing_hold_paths {} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set cells {}
     foreach point [lreverse [get_property $end points]] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
@@ -108,12 +105,29 @@ for {set round 0} {$round < 20} {incr round} {
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
+  }
+  return $paths
+}
+
+set setup_floor [expr {min([worst_setup], $setup_margin * 1e-12)}]
+set tried {}
+for {set round 0} {$round < 20} {incr round} {
+  set paths [failing_hold_paths]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    lassign $path endpoint names
+    foreach name $names {
       if {[dict exists $tried $name]} {
         continue
       }
       dict set tried $name 1
+      set cell [get_cells $name]
       set master [[sta::sta_to_db_inst $cell] getMaster]
       set slower [slower_flavour $master]
       if {$slower eq ""} {
