@@ -250,6 +250,9 @@ finish         fill, database, DEF, netlist, extraction and SPEF, timing at SS a
 Clock trees
     Each clock gets its own tree, built with BUFx12f and BUFx16f buffers, BUFx16f leaves in two clustering levels, and its wires estimated with the M5 values, since the kit's average clock wire is three times as resistive. The tree builder would put the nine SRAMs on a macro tree of their own, clocked apart from the registers around them. Their clock pins are therefore taken off ``core_clk`` before the tree is built. Each SRAM then gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer of registers on that leaf's feed net, so that it is clocked with its neighbours. The SDC is read again once the tree is built, so that the port budgets count from the mean arrival at the registers. Port registers must sit within 5% of the period of that mean (59 ps for ``core_clk``, 125 ps for ``fabric_clk``), at SS, TT and FF.
 
+Leaf buffers
+    The tree builder keeps its buffers out of placement blockages, and the inner corner's capped rows are blockages to it. On the placement of run R13 it left 207 leaf buffers 10 to 44 um from the centre of their sinks, most of them stacked along the edges of the capped area, and one of them, 19 um from its registers, gave 60.2 ps clock edges at TT routed against the 60 ps limit. Each leaf buffer (a tree buffer whose loads are two or more sinks and no buffer) that lies more than 10 um from the centre of its sinks is therefore moved to that centre, unless a macro covers it, before the SRAMs are hung and before the port register trim; the repair's detailed placement puts it on the nearest free site. On R13's placement this moved 203 buffers; the worst clock pin edge at the tree's wire estimate went from 46.1 to 41.9 ps at SS, and the port registers from -29.0 to +18.4 ps of the mean to -26.5 to +37.4 ps at SS: the L1 probe and response registers came 19 ps later, since their leaf now stands 22 um further from its feed and that feed was buffered once more. Routed, in run R14b, the worst clock pin edge at TT is 40.3 ps (59.2 ps in R13b) and the port registers lie within 35.7 ps of the mean at SS, 32.4 ps at TT and 32.2 ps at FF (run record "Leaf buffers and the ECO's slew margin").
+
 Port register trim
     The tree builder stops splitting the register tree when a region holds 15 leaf buffers or fewer, and in the L-shaped outline such a region can span most of an arm. A bottom branch buffer then drives up to 18 leaf buffers over 100 um or more, the leaves at the far end see edges of 180 to 250 ps, and their registers come late. Routing makes those long nets slower still: in run R11 the L2 fill registers were 51 ps after the mean at the tree's estimate and 62.6 ps after it routed. The tree is therefore built with buffers every 60 um along its branches (30 um at branch points), and once it stands every clock net longer than 60 um is buffered. That brings the late registers in, but it moves the mean later, and registers on short branches are then up to 58 ps early. Each port register of ``core_clk`` that is more than 25 ps early at both corners gets a buffer stage of its own behind its leaf, one stage a pass and three passes at most. On the placement of run R12 this held every port register between -25.0 and +20.8 ps of the mean at SS and between -12.6 and +23.3 ps at FF, at the tree's wire estimate (run record "Port register clock"). The 25 ps limit leaves the rest of the 58.8 ps window to routing and to the late kit update.
 
@@ -260,7 +263,7 @@ Wire estimates
     Every estimate before extraction takes the kit's layer capacitance times 1.25. With the kit's own figures the routed block of run R7 read 81 ps better at the placement estimate than after extraction (-29.0 ps against -110.4 ps of SS setup), so repair at global route met setup on paper and left it to the routed wires; with 1.3 the estimate read 25 ps worse. The late kit update's factors multiply this one.
 
 Repair margins
-    Setup is repaired to zero slack and hold to 10 ps, after the tree and on global route wires. On the extracted routed wires, slew and hold are repaired first, hold to 5 ps, and each net that this changes is estimated from placement, since the router's guides miss some pins. Every net touched is routed again, and rerouted nets detour round the wires already drawn: in run R9 a repair of 239 cells rerouted 466 nets and took setup from -8.6 ps to -152.6 ps. Setup on the routed wires is therefore repaired last, and only by swapping cells to a faster threshold flavour, which the kit draws with the same metal, so no wire changes (run R9b: -64.7 ps to -0.4 ps with seven swaps). The swaps are chosen in a timing session and made in a session without the router, because the incremental global route that a swap needs in the timing session drops the wires of the nets that it marks. Hold misses left after that route are closed the same way, by moving cells of the failing path to a slower flavour, and a swap stays only if setup holds at every corner (on R12's routed database: -2.1 ps of FF hold to +2.1 ps with four swaps). The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route and routed wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. Slew and setup repair may not, since slew repair in R7 took an HB1xp67 as a load buffer and its 913 ps edge cost 330 ps on one path. The flow repairs setup to zero slack and does not hold the 30 ps kept for the late kit update, so the update's ECO carries its whole loss (48.9 ps of SS setup on the extracted database of run R13b, 40.2 ps on R11). The ECO repairs slew and hold on the frozen database's extraction under the update, routes the touched nets again and then takes setup back by threshold swaps, as the repair on routed wires does. Resizing for setup before that route was tried and lost far more to the detours of the rerouted nets than it gained (run record "Late kit update and its ECO"). A margin of 30 ps at every repair would add buffers and upsized cells across the block, in the areas where the router is already short.
+    Setup is repaired to zero slack and hold to 10 ps, after the tree and on global route wires. On the extracted routed wires, slew and hold are repaired first, hold to 5 ps, and each net that this changes is estimated from placement, since the router's guides miss some pins. Every net touched is routed again, and rerouted nets detour round the wires already drawn: in run R9 a repair of 239 cells rerouted 466 nets and took setup from -8.6 ps to -152.6 ps. Setup on the routed wires is therefore repaired last, and only by swapping cells to a faster threshold flavour, which the kit draws with the same metal, so no wire changes (run R9b: -64.7 ps to -0.4 ps with seven swaps). The swaps are chosen in a timing session and made in a session without the router, because the incremental global route that a swap needs in the timing session drops the wires of the nets that it marks. Hold misses left after that route are closed the same way, by moving cells of the failing path to a slower flavour, and a swap stays only if setup holds at every corner (on R12's routed database: -2.1 ps of FF hold to +2.1 ps with four swaps). The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route and routed wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. Slew and setup repair may not, since slew repair in R7 took an HB1xp67 as a load buffer and its 913 ps edge cost 330 ps on one path. The flow repairs setup to zero slack and does not hold the 30 ps kept for the late kit update, so the update's ECO carries its whole loss (48.9 ps of SS setup on the extracted database of run R13b, 40.2 ps on R11). The ECO repairs slew, to 4% under the limit, and hold on the frozen database's extraction under the update, routes the touched nets again and then takes setup back by threshold swaps, as the repair on routed wires does. Resizing for setup before that route was tried and lost far more to the detours of the rerouted nets than it gained (run record "Late kit update and its ECO"). The slew margin covers the change that the rerouted nets make to their neighbours' extraction: in run E4, repaired to the limit itself, a net read 314.6 ps before the route and 321.7 ps after it, against 320. A margin of 30 ps at every repair would add buffers and upsized cells across the block, in the areas where the router is already short.
 
 Sizes and margins
 -----------------
@@ -321,5 +324,4 @@ These were found by reasoning, by the protocol models or while writing the bench
 - A promote starts only when its output stage is empty, so promotes run at one line every 5 cycles at best.
 - The walker's duplicate compare does not wait for the buffer's answer, so a candidate can be dropped for a line that the walker then does not probe.
 - ``ahb_hsize`` is ignored, so a byte or halfword write writes the whole register.
-- Routing is congested where the L bends. Wires between the arms, from the demand pins and to both inner edges of the notch cross the tag logic that the plan puts at the inner corner, and the router has not converged there (run records "Placement spread study" and "Detailed route").
-- The tree builder keeps its buffers out of the inner corner's blocked rows, so a leaf buffer there can stand 20 um from its registers. In run R13 one such leaf gave 60.2 ps clock edges at TT against the 60 ps limit, and the threshold swap that now takes its driver to SLVT leaves a margin of about 0.8 ps. Leaf buffers are not yet moved back to their registers before the port register trim.
+- The line tags stay in the west arm, so the demand round trip crosses the inner corner twice within its three cycles, and every wire between the arms runs through the capped inner corner. The floor plan routes to zero markers in about 33 minutes (runs R13 and R14), but the corner has the least room of the block for any later change.

@@ -1,0 +1,75 @@
+Leaf buffers and the ECO's slew margin
+======================================
+
+Two items kept the ECO of run R13b (run E4) from signing off: clock pin slew of 62.3 ps at TT on five registers of one leaf (limit 60), and data slew of 321.7 ps at SS on seven pins of the pair table (limit 320). This record gives the cause of each, the fix, and the runs that judged it.
+
+Clock pin slew: cause
+---------------------
+
+The worst clock pins of R13 and E4 hang on ``clknet_leaf_70_core_clk_regs``. Its buffer stood at (90.2, 64.8) um and its 21 registers at y 80 to 88 um, 19 um away. The registers lie in the inner corner's capped area (x 64.9 to 114.9 um, y 65.1 to 89.9 um, and the west arm's strip above it), where the floor plan blocks three rows of every four. The tree builder keeps its buffers out of placement blockages, so it put the leaf buffer on the capped area's south edge. The same happened to most leaves of that area: in R13's clock tree stage, 207 leaf buffers (tree buffers whose loads are two or more sinks and no buffer) stood 10 to 44 um from the centre of their sinks, 64 of them 20 um or more. Most sat in rows at y 64.8 um or x 63.7 to 64.9 um, the edges of the capped area, and the ``age_clk`` leaves on the east die edge at x 212.8 um. The routed wire from such a buffer to its registers is long, and the edges at its far end are slow: 60.2 ps at TT in R13, 59.2 ps in R13b after its driver went to SLVT, and 62.3 ps under the update's wire capacitance in E4.
+
+Clock pin slew: fix
+-------------------
+
+``flow/cts.tcl`` (commit ``c228414``) moves each leaf buffer that lies more than 10 um (setting ``leaf_buffer_max_offset``) from the centre of its sinks to that centre, unless a macro covers the centre, right after the tree is built and before the SRAMs are hung on it, the long clock nets are buffered and the port registers are trimmed. The repair's detailed placement then puts each moved buffer on the nearest free site; the capped area leaves one row in four open. The stage writes ``reports/leaf_buffers.rpt``.
+
+Run C1 is the clock tree stage of ``flow/cts.tcl`` with the move, run from the working tree before ``c228414`` on R13's placed database (its ``3_place.odb``), and measured with the tree's placement wire estimate, one corner a session. R13's own clock tree stage is the reference.
+
+============================================ ================== ==================
+figure                                       R13                C1
+============================================ ================== ==================
+leaf buffers moved (kept: centre on a macro) -                  203 (4)
+SS setup WNS / TNS after repair              -8.2 / -43.3       -6.0 / -34.3
+SS hold WNS after repair                     -54.1              -43.1
+FF hold WNS after repair                     -55.4              -41.3
+worst register clock pin slew, SS / TT / FF  46.1 / 42.3 / 41.9 41.9 / 37.5 / 36.6
+port registers from the mean, SS             -29.0 to +18.4     -26.5 to +37.4
+port registers from the mean, TT             -17.7 to +19.7     -17.3 to +35.3
+port registers from the mean, FF             -14.5 to +23.5     -13.0 to +34.0
+trim buffers                                 53                 58
+============================================ ================== ==================
+
+Timing in ps. The port register window is 58.8 ps either side of the mean. The late side grew: the L1 probe and response registers (``l1_probe_valid``, ``spare_valid``, ``probe_count``, ``response_status``) hang on ``clknet_leaf_65_core_clk_regs``, whose buffer moved from y 65.1 to 86.9 um, 22 um further from its feed, and the long-net buffering then put one more buffer on that feed. They arrive 24 ps later than in R13 (478.8 against 454.6 ps at SS). That is inside the window with 21 ps to spare at the estimate; R13 gained about 5 ps from the estimate to the routed wires.
+
+The figures of the routed block are those of run R14 below.
+
+ECO slew: cause and fix
+-----------------------
+
+The seven pins are the loads of ``u_pair_table/_03030_``, driven by an AOI21x1 over 53 um of wire (20.5 fF), and two loads of ``u_producer_window/_15808_``. On the frozen database's extraction under the update, which the ECO's repair reads, the first net stood at 314.6 ps and the second at 315.8 ps, under the limit, so the repair left them. After the ECO routed 113 nets again, the extraction gave 321.7 and 320.2 ps: the rerouted neighbours changed their coupling. The ECO's ``repair_design`` now repairs slew to 4% under the limit (``-slew_margin``, setting ``eco_slew_margin`` in the ECO's settings), 307.2 ps, which covers the 7.1 ps shift seen.
+
+Run E5 is the ECO scripts of ``c228414`` (``flow/eco.tcl`` and the ECO's settings copied into a checkout of ``811792b``) on R13b's frozen database, with ``make eco``. Its figures, from the ECO's finish stage (update RC, extracted):
+
+=============================== ============ ============
+figure                          E4           E5
+=============================== ============ ============
+cells added or changed          72           142
+nets routed again               113          234
+router time, 4 threads          22 min 36 s  32 min 54 s
+threshold swaps after the route 69           73
+SS setup WNS                    0.0          +0.2
+SS hold WNS                     +11.1        +10.2
+FF hold WNS                     +2.0         +0.8
+slew misses in the finish check 7            0
+=============================== ============ ============
+
+``signoff run`` on E5 with ``--only electrical,clocks`` passed electrical (13 of 13 items) and left clocks open with the same miss as E4, 62.32 ps at TT on five pins of ``clknet_leaf_70_core_clk_regs`` (``runs/excerpts/e5_signoff_partial.txt``): the slew margin does not touch clock nets, and R13b's tree is the one without the moved leaf buffers.
+
+Run R14 and R14b: the frozen block with moved leaf buffers
+----------------------------------------------------------
+
+R14 is ``make signoff`` on a clean checkout of ``c228414`` with an empty build folder. Its clock tree stage equals C1 (same placement, same figures). Global route ended with no overflow and +0.1 ps of SS setup after its repair (R13: -16.5 ps). The router took 29 min 54 s on 12 threads to zero markers (peak 14.0 GB). The threshold swap stage then crashed (signal 11 in ``Path::vertex``): its hold swap loop read the path objects of a timing search after a swap had changed the timing graph, which had not happened in R12 and R13. ``5230bf0`` reads the failing paths into endpoint and cell names before any swap. R14b is ``make signoff`` at ``5230bf0`` in R14's build folder; since the stages are redone by the content of their inputs, only the swap stage and the stages after it ran again, so their inputs are those of a build from empty at ``5230bf0``. The stages of R14 and R14b together took 100 minutes after synthesis.
+
+``make signoff`` on R14b gave SIGNOFF PASS for ``l1d_prefetch`` (29 checks passed; ``runs/excerpts/r14b_signoff.txt``), and every own check passed.
+
+===================================== ========================= =========================
+figure                                R13b                      R14b
+===================================== ========================= =========================
+worst register clock pin slew at TT   59.2 ps                   40.3 ps
+port skew, ``core_clk``, SS / TT / FF 45.1 / 31.3 / 26.2 ps     35.7 / 32.4 / 32.2 ps
+setup at SS / TT / FF, func           +1.5 / +139.9 / +147.3 ps +6.4 / +141.2 / +148.7 ps
+hold at SS / TT / FF                  +10.9 / +8.4 / +4.8 ps    +5.6 / +6.5 / +2.0 ps
+IR drop, VDD / VSS                    1.55% / 1.71%             1.53% / 1.74%
+cell area                             10,014 um2                10,021 um2
+wire length                           862,239 um                864,417 um
+===================================== ========================= =========================
