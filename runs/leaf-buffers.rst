@@ -73,3 +73,10 @@ IR drop, VDD / VSS                    1.55% / 1.71%             1.53% / 1.74%
 cell area                             10,014 um2                10,021 um2
 wire length                           862,239 um                864,417 um
 ===================================== ========================= =========================
+
+Run E6: the ECO of R14b
+-----------------------
+
+E6 is the ECO within R14b's ``make signoff``. The frozen database read -37.8 ps of SS setup under the update (R13b: -48.9 ps). The ECO added 129 cells, routed 222 nets again in 25 min 34 s on 4 threads and made 67 threshold swaps. It ends at +0.1 ps of SS setup and +1.5 ps of FF hold (``runs/excerpts/e6_eco_report.txt``; ``make eco-report`` passed). ``signoff run`` on E6 ended in SIGNOFF FAIL with 29 checks passed (``runs/excerpts/e6_signoff.txt``). Clocks passed, with 42.6 ps of clock pin slew at TT. Electrical failed: five loads of ``u_pair_table/_03896_`` (an AO32x1 driving 53 um of wire) reached 323.5 ps at SS. On the frozen extraction under the update that net read 297.0 ps, under the 4% margin, and its wire capacitance grew from 17.3 to 18.9 fF once its neighbours were routed again. The margin therefore does not bound the shift.
+
+A stage that would swap the drivers of such nets to SLVT after the route, keeping every wire, was written and tried on E6's databases. As written, it read the slew of every pin of the block one at a time, and it had not finished after an hour. It was stopped and is not in the flow. The miss stays in ``signoff/pending``.
