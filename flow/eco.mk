@@ -31,7 +31,7 @@ ECO_VIEWS_DIR = $(ECO_BUILD)/views
 eco: $(ECO_BUILD)/eco_final.gds
 
 $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/eco_frozen_update.spef $(ECO_BUILD)/eco_route.spef $(ECO_BUILD)/eco_swap.odb \
-  $(ECO_BUILD)/eco_final.odb $(ECO_BUILD)/eco_final.gds \
+  $(ECO_BUILD)/eco_slew.odb $(ECO_BUILD)/eco_final.odb $(ECO_BUILD)/eco_final.gds \
   $(ECO_VIEWS_DIR)/%: private FLOW_LOGS = $(ECO_BUILD)/logs
 
 $(ECO_BUILD)/eco_repair.odb: $(ECO_START) $(FLOW_BUILD)/5_2_drt.odb $(KIT_UPDATE)/kit_update.rpt \
@@ -70,7 +70,14 @@ $(ECO_BUILD)/eco_swap.odb: $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/eco_route.spe
 	@cat $(ECO_REPORTS)/route_swap_timing.rpt
 	@$(call flow_run,eco_apply,INPUT=$< SWAPS=$(ECO_BUILD)/eco_swaps.txt OUTPUT=$@ $(OPENROAD) -python -exit flow/apply_swaps.py)
 
-$(ECO_BUILD)/eco_final.odb: $(ECO_BUILD)/eco_swap.odb $(ECO_REPORTS)/eco_equiv.rpt flow/finish.tcl
+# The drivers of nets near the slew limit on the routed wires move to their
+# fastest flavour, with every wire kept.
+$(ECO_BUILD)/eco_slew.odb: $(ECO_BUILD)/eco_swap.odb $(ECO_BUILD)/eco_route.spef flow/eco_slew_swap.tcl flow/apply_swaps.py
+	@$(call flow_run,eco_slew_swap,$(ECO_ENV) INPUT=$< SPEF=$(ECO_BUILD)/eco_route.spef SWAPS=$(ECO_BUILD)/eco_slew_swaps.txt $(OPENROAD) -no_init -exit flow/eco_slew_swap.tcl)
+	@cat $(ECO_REPORTS)/eco_slew_swap.rpt
+	@$(call flow_run,eco_slew_apply,INPUT=$< SWAPS=$(ECO_BUILD)/eco_slew_swaps.txt OUTPUT=$@ $(OPENROAD) -python -exit flow/apply_swaps.py)
+
+$(ECO_BUILD)/eco_final.odb: $(ECO_BUILD)/eco_slew.odb $(ECO_REPORTS)/eco_equiv.rpt flow/finish.tcl
 	@$(call flow_run,eco_final,$(ECO_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) -no_init -exit flow/finish.tcl)
 	@cat $(ECO_REPORTS)/final_timing.rpt
 

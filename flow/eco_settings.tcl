@@ -20,3 +20,13 @@ set platform_dir $kit_update_dir
 # 321.7 ps against the limit of 320, and six more pins lay up to 1.7 ps over.
 # A 4% margin (307.2 ps) covers that 7.1 ps shift.
 set eco_slew_margin 4
+
+# SLEW SWAPS
+# After the route, the driver of a net whose pins lie within 3% of the
+# library's limit (320 ps, its default_max_transition, which sign-off
+# applies) moves to its fastest flavour. E6's worst pin stood 1.1% over the
+# limit on the routed wires. The flow's extraction of E6 and sign-off's
+# listed the same five pins over the limit; the 3% (310.4 ps) guards against
+# a difference between the two, which was not measured pin by pin.
+set slew_limit 320.0
+set eco_slew_swap_margin 3

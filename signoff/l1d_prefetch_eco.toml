@@ -30,7 +30,7 @@ rcx = "build/kit_update/rcx_patterns.rules"
 [frozen]
 start = "build/l1d_prefetch/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "an ECO of the routed block onto the late kit update: barred cells are replaced and timing repaired with new and changed cells only, so the outline and the pins stay as they were; clock buffers may move to a faster flavour where the update's wire capacitance slows their edges past the clock pin slew limit"
+reason = "an ECO of the routed block onto the late kit update: barred cells are replaced and timing repaired with new and changed cells only, so the outline and the pins stay as they were; clock buffers and the drivers of nets near the slew limit may move to a faster flavour where the update's wire capacitance slows their edges"
 
 [[macro]]
 name = "fakeram_256x64"
