@@ -6,7 +6,7 @@ The block is hardened once and placed in every core beside the L1D tag and MSHR 
 Views
 -----
 
-The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF, the final netlist, SPEF and the SDC of both modes. ``make views`` writes them into ``build/l1d_prefetch/views`` from the final database, each timing model in an OpenROAD session with only its own corner loaded, since with several corners the fast model gets the slow clock-to-output. The models are of functional mode. Their ports are driven ideally, because the SDC's BUFx4 driver on the clock port would otherwise be counted into every arc, so the top level adds its own drivers. Output arcs are tables over the load. The SDCs read ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets count from. The views of the frozen block were written from the routed database of run R14b (``5230bf0``) with the commands of ``make views``, and those of its ECO from run E4 by ``make eco-views``; they were not written again from run E6. In R14b's views ``l1_probe_valid`` leaves 606.3 ps after ``core_clk`` at SS, 457.1 ps at TT and 374.3 ps at FF into 2.88 fF, the clock tree's insertion included. The SPEF is one file for every corner, because the kit has one set of extraction rules. The views leave out scan mode, the SRAMs' internal timing beyond their Liberty arcs, and any power or IR figure.
+The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF, the final netlist, SPEF and the SDC of both modes. ``make views`` writes them into ``build/l1d_prefetch/views`` from the final database, each timing model in an OpenROAD session with only its own corner loaded, since with several corners the fast model gets the slow clock-to-output. The models are of functional mode. Their ports are driven ideally, because the SDC's BUFx4 driver on the clock port would otherwise be counted into every arc, so the top level adds its own drivers. Output arcs are tables over the load. The SDCs read ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets count from. The views of the frozen block were written from the routed database of run R15 (``9b78c8b``) with the commands of ``make views``, and those of its ECO from run E7 with the commands of ``make eco-views``. In R15's views ``l1_probe_valid`` leaves 606.3 ps after ``core_clk`` at SS, 457.1 ps at TT and 374.3 ps at FF into 2.88 fF, the clock tree's insertion included. In E7's views, under the late kit update, it leaves 619.6 ps at SS, 467.3 ps at TT and 382.7 ps at FF into the same load. The SPEF is one file for every corner, because the kit has one set of extraction rules. The views leave out scan mode, the SRAMs' internal timing beyond their Liberty arcs, and any power or IR figure.
 
 Outline and pins
 ----------------
@@ -40,7 +40,7 @@ The block's grid ends in M7 straps, which are its VDD and VSS pins. The core joi
 Clocks and resets
 -----------------
 
-``core_clk`` (1.176 ns) and ``fabric_clk`` (2.5 ns) are asynchronous. In run R14b the sign-off's mean clock arrival over all registers, midway between early and late, is 422.6 ps at SS, 321.9 ps at TT and 266.6 ps at FF for ``core_clk`` and 119.8 ps at SS for ``fabric_clk``, from their pins. Every port register lies within 35.7 ps of that mean at SS, 32.4 ps at TT and 32.2 ps at FF, inside the 5% window of 58.8 ps. The block's port budgets count from the mean arrival of each clock at its registers, except those of the raw resets, which count from the clock's source edge because no register launches them. Each raw reset is bounded to one core period (1,176 ps) from its port to its synchronizer's first stage, which stands beside the pin. Both resets are asynchronous inputs and must be held low for at least 8 cycles of their own clock with the clock running. The L1 and the L2 must share ``core_rst_n`` with the block, because the credits and outstanding probes restart on both sides.
+``core_clk`` (1.176 ns) and ``fabric_clk`` (2.5 ns) are asynchronous. In run R15 the sign-off's mean clock arrival over all registers, midway between early and late, is 422.6 ps at SS, 321.9 ps at TT and 266.6 ps at FF for ``core_clk`` and 119.8 ps at SS for ``fabric_clk``, from their pins. Every port register lies within 35.7 ps of that mean at SS, 32.4 ps at TT and 32.2 ps at FF, inside the 5% window of 58.8 ps. The block's port budgets count from the mean arrival of each clock at its registers, except those of the raw resets, which count from the clock's source edge because no register launches them. Each raw reset is bounded to one core period (1,176 ps) from its port to its synchronizer's first stage, which stands beside the pin. Both resets are asynchronous inputs and must be held low for at least 8 cycles of their own clock with the clock running. The L1 and the L2 must share ``core_rst_n`` with the block, because the credits and outstanding probes restart on both sides.
 
 Neighbour rules
 ---------------

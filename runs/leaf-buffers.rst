@@ -80,3 +80,17 @@ Run E6: the ECO of R14b
 E6 is the ECO within R14b's ``make signoff``. The frozen database read -37.8 ps of SS setup under the update (R13b: -48.9 ps). The ECO added 129 cells, routed 222 nets again in 25 min 34 s on 4 threads and made 67 threshold swaps. It ends at +0.1 ps of SS setup and +1.5 ps of FF hold (``runs/excerpts/e6_eco_report.txt``; ``make eco-report`` passed). ``signoff run`` on E6 ended in SIGNOFF FAIL with 29 checks passed (``runs/excerpts/e6_signoff.txt``). Clocks passed, with 42.6 ps of clock pin slew at TT. Electrical failed: five loads of ``u_pair_table/_03896_`` (an AO32x1 driving 53 um of wire) reached 323.5 ps at SS. On the frozen extraction under the update that net read 297.0 ps, under the 4% margin, and its wire capacitance grew from 17.3 to 18.9 fF once its neighbours were routed again. The margin therefore does not bound the shift.
 
 A stage that would swap the drivers of such nets to SLVT after the route, keeping every wire, was written and tried on E6's databases. As written, it read the slew of every pin of the block one at a time, and it had not finished after an hour. It was stopped and is not in the flow. The miss stays in ``signoff/pending``.
+
+Slew swaps on the routed wires of the ECO
+-----------------------------------------
+
+The ECO's last repair before the route reads the frozen wires' extraction, and the route of the touched nets then changes their neighbours' capacitance, so a margin before the route does not bound the slew after it (E4 with none, E5 and E6 with 4%). Commit ``a6ae6be`` adds a stage after the ECO's threshold swaps, ``flow/eco_slew_swap.tcl``: on the extraction of the routed ECO it reads the timer's list of pins over the library's limit tightened by 3% (310.4 ps), and moves the driver of each such net to its fastest flavour, which has the same footprint and metal, so no wire changes; ``flow/apply_swaps.py`` makes the swaps on the routed database. The swaps are judged together. A swapped cell on, or loading a net of, a path that falls below the setup floor (the repair's margin, or the figure before the swaps if lower) or the hold floor (zero, or the figure before if lower) goes back to its flavour, and the stage fails if the floors still do not hold.
+
+The stage was tried on a placed database of the working tree (``3_place.odb``, with placement parasitics in place of the routed extraction and a 10% margin): it swapped 109 drivers, and the pin that led the list went from 352.4 to 310.1 ps at SS. Judged one at a time, as first written, each swap took over a minute of timing update there, hence the judgement of all swaps together. With the hold floor set out of reach in a copy of the script, every swap was taken back and the stage failed with its error, as it should.
+
+Run R15 and E7: one ``make signoff`` from empty
+-----------------------------------------------
+
+R15 is ``make signoff`` on a clean checkout of ``9b78c8b`` (the stage above, and ``signoff/pending`` emptied, since sign-off fails a pending row under which nothing fails) with an empty build folder. The flow stages took 96 minutes after synthesis; the detailed router reached zero markers in 27 min 47 s on 12 threads (peak 14.2 GB). No script of the frozen block changed since ``5230bf0``, and every stage runs on a fixed thread count, so R15's frozen database gives R14b's figures: ``signoff run`` gave SIGNOFF PASS for ``l1d_prefetch`` (29 checks passed; ``runs/excerpts/r15_signoff.txt``) with setup +6.4 ps at SS and hold +2.0 ps at FF, and every own check passed. ``signoff run --release`` on it passed (``runs/excerpts/r15_release.txt``).
+
+E7 is the ECO within the same make. It repeats E6 up to the threshold swaps (-37.8 ps of SS setup on the frozen database under the update, 129 cells added, 222 nets routed again in a 26 min 10 s stage on 4 threads, 67 threshold swaps). The slew swap stage then found five pins over 310.4 ps, all five over the limit, the loads of one net at 323.5 ps, and swapped its driver, ``u_pair_table/_08993_``, from AO32x1_ASAP7_75t_R to AO32x1_ASAP7_75t_SL. After the swap no pin was over the tightened limit, and SS setup (+0.1 ps) and FF hold (+1.5 ps) did not move. ``make eco-report`` passed (``runs/excerpts/e7_eco_report.txt``). The ECO's ``signoff run`` within the make was killed by the kernel's out-of-memory killer after its coverage check (221 s), while ``signoff run --release`` on E7 and the ECO's view sessions ran beside it (47 GB in all), and the make ended in an error. ``make eco-signoff`` in the same build folder rebuilt nothing and gave SIGNOFF PASS for ``l1d_prefetch_eco`` with 30 checks passed (``runs/excerpts/e7_signoff.txt``), and ``signoff run --release`` on E7 passed (``runs/excerpts/e7_release.txt``). Electrical passed; every other figure equals E6's: setup +0.1 ps at SS, hold +9.4 / +8.7 / +1.5 ps at SS / TT / FF, clock pin slew 42.6 ps at TT, port skew 37.1 / 34.5 / 34.1 ps, IR drop 1.83%, power 76.2 mW. This is the fourth attempt at the ECO's data slew, after E4, E5 and E6.

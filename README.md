@@ -2,17 +2,19 @@
 
 The L1 data cache's pointer-chase prefetcher of a server core, hardened as one partition on ASAP7 at 0.85 GHz. It learns producer and consumer loads from the committed load stream, probes the L1 for the consumers' lines when a trained producer commits again, fetches missing lines from the L2 into a 32-line prefetch buffer, and promotes a buffered line into the L1 when a demand lookup hits it. A probe that hits the L1 or an MSHR moves on to the producer's next consumer. The block has about 50,000 cells and nine SRAMs in an L-shaped outline, whose north-east notch holds the L1D tag and MSHR block.
 
-![routed ECO'd block, run E6](runs/images/routed_e6.png)
+![routed ECO'd block, run E7](runs/images/routed_e6.png)
+
+The picture is the one drawn from E6, since E7's differs from it by one threshold swap and drew the same image, byte for byte.
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for the core top level are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` on run R14b (commit `5230bf0`) ended in SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r14b_signoff.txt`), every own check passed, and `signoff run --release` on it passed too (`runs/excerpts/r14b_release.txt`). Its ECO onto the late kit update (run E6) is **not signed off**: `signoff run` on it ended in SIGNOFF FAIL with 29 checks passed and one failed (`runs/excerpts/e6_signoff.txt`). Five pins of one pair table net reach 323.5 ps of slew at SS against 320 ps, which is in `signoff/pending`. Everything else passes under the update, clock pin slew among it (42.6 ps at TT), and `make eco-report` passed. Release 1.0 and the tag `v1.0` are therefore not made.
+**Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R15 is `make signoff` on a clean checkout of `9b78c8b` with an empty build folder. It rebuilt the frozen block to GDS, and `signoff run` on it ended in SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r15_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E7), which ends with a new stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour: in E7 one driver, whose five loads read 323.5 ps at SS, the miss that kept E6 from signing off (record "Leaf buffers and the ECO's slew margin"). The ECO's `make eco-report` passed. The ECO's `signoff run` within that make was killed by the kernel's out-of-memory killer, because a release run and view sessions ran beside it on this 48 GB machine, so the make ended in an error. `make eco-signoff`, run again in the same build folder, rebuilt nothing and ended in SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e7_signoff.txt`), and its `make eco-report` passed again. `signoff run --release` passed on both configurations (`runs/excerpts/r15_release.txt`, `runs/excerpts/e7_release.txt`). `signoff/pending` is empty.
 
-R14 is `make signoff` on a clean checkout of `c228414` with an empty build folder. It moves leaf buffers that the tree builder had left up to 44 um from their registers back to their registers (record "Leaf buffers and the ECO's slew margin"). Its detailed router took 29 min 54 s on 12 threads to zero markers, but its threshold swap stage crashed on a stale path object. `5230bf0` fixes only that stage's script. R14b is `make signoff` at `5230bf0` in R14's build folder. Because stages are redone by the content of their inputs, only the swap stage and those after it ran again, so their inputs are those of a build from empty at `5230bf0`. That build was not run in one piece. The stages of R14 and R14b took 100 minutes after synthesis, and the ECO 47 minutes. R14b's database is the frozen one, with the RTL of `c6ec82e`. Its views were written with the commands of `make views`, one corner a session. The ECO's views were not rewritten from E6.
+R15's flow stages took 96 minutes after synthesis; its detailed router reached zero markers in 27 min 47 s on 12 threads. Its frozen database gives the same sign-off figures as R14b's (`5230bf0`, whose stages were run in two pieces), since no script of the frozen block changed and every stage runs on a fixed thread count. The frozen block's RTL is that of `c6ec82e`. The views of both databases were written from R15 and E7 with the commands of `make views` and `make eco-views`, one corner a session.
 
-| target | limit | frozen block (R14b, `5230bf0`) | ECO on the update (E6, `5230bf0`) | source |
+| target | limit | frozen block (R15, `9b78c8b`) | ECO on the update (E7, `9b78c8b`) | source |
 |---|---|---|---|---|
 | loads searched per cycle | at least 2.0 | 2.0 | same RTL | bench `test=workload` |
 | probes per cycle, ready high | at least 1.0 | 1.0 | same RTL | bench `test=workload` |
@@ -22,12 +24,12 @@ R14 is `make signoff` on a clean checkout of `c228414` with an empty build folde
 | setup at SS, func (shift) | no violation | +6.4 ps (+624.8 ps) | +0.1 ps (+617.4 ps) | sign-off, extracted |
 | setup at TT, FF, func | no violation | +141.2 ps, +148.7 ps | +140.7 ps, +148.0 ps | sign-off, extracted |
 | hold at SS, TT, FF, both modes | no violation | +5.6, +6.5, +2.0 ps | +9.4, +8.7, +1.5 ps | sign-off, extracted |
-| slew, capacitance, fanout | kit limits | pass | **5 pins at 323.5 ps slew at SS (limit 320)** | sign-off |
+| slew, capacitance, fanout | kit limits | pass | pass | sign-off |
 | port skew, `core_clk` (SS, TT, FF) | 58.8 ps | 35.7, 32.4, 32.2 ps | 37.1, 34.5, 34.1 ps | sign-off |
 | clock pin slew at TT | 60 ps | 40.3 ps (worst pin) | 42.6 ps (worst pin) | sign-off |
 | port registers near the mean clock arrival | within 5% of the period | pass at SS and FF (417.0 to 487.4 ps against a mean of 453.9 ps at SS, 266.6 to 320.1 against 286.0 at FF) | - | `scripts/port_clock.tcl` |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off |
-| router time | about two hours or less | 29 min 54 s to zero markers, 12 threads (stage 33 min) | 25 min 34 s incremental, 4 threads | record |
+| router time | about two hours or less | 27 min 47 s to zero markers, 12 threads (stage 30 min 18 s) | 26 min 10 s incremental stage, 4 threads | record |
 | IR drop | 2% a rail | 1.74% | 1.83% | sign-off |
 | power, TT | reported | 75.3 mW | 76.2 mW | sign-off |
 | die area (box) | at most 45,300 um2 | 45,266.8 um2 (212.76 x 212.76 um) | unchanged | sign-off goals |
@@ -39,11 +41,11 @@ R14 is `make signoff` on a clean checkout of `c228414` with an empty build folde
 | cells | about 50,000 | 51,379 logic cells (57,539 with buffers), cell area 10,021 um2 | 129 cells added, cell area 10,040 um2 | synthesis, sign-off |
 | signal layers | M1 to M7 | M2 to M7, supply pins on M7 | unchanged | floor plan check |
 | barred cells | none after the ECO | none in the frozen database | 0 | `scripts/eco_report.py` |
-| instances changed by the ECO | reported | - | 129 added, 73 resized or replaced (67 of them threshold swaps after the route), none removed; 222 nets routed again | `scripts/eco_report.py` |
+| instances changed by the ECO | reported | - | 129 added, 74 resized or replaced (67 of them threshold swaps after the route and one slew swap), none removed; 222 nets routed again | `scripts/eco_report.py` |
 | SRAM places, grid, outline, pins | unchanged by the ECO | - | unchanged (sign-off frozen passes) | `scripts/eco_report.py`, sign-off frozen |
 | buffer line protocol | model-checked | both models pass | - | `make model` |
 
-The ECO report (`scripts/eco_report.py`, run E6; `runs/excerpts/e6_eco_report.txt`) times both databases with their own extraction, in ps:
+The ECO report (`scripts/eco_report.py`, run E7; `runs/excerpts/e7_eco_report.txt`) times both databases with their own extraction, in ps:
 
 | state | mode | SS setup WNS | SS setup TNS | SS hold | FF setup | FF hold |
 |---|---|---|---|---|---|---|
@@ -54,14 +56,13 @@ The ECO report (`scripts/eco_report.py`, run E6; `runs/excerpts/e6_eco_report.tx
 | ECO, update RC | func | +0.1 | 0 | +9.4 | +148.0 | +1.5 |
 | ECO, update RC | shift | +878.8 | 0 | +17.8 | +1003.9 | +6.1 |
 
-Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off and the release bars of the frozen block (R14b), the clock pin slew of the ECO (42.6 ps at TT), and an ECO that closes setup and hold under the update. The hand-off views of the frozen block were written from R14b. Those of the ECO were last written from E4 (`make eco-views`), not from E6.
+Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off and the release bars of the frozen block and of its ECO on the late kit update (R15 and E7), the ECO's clock pin slew (42.6 ps at TT) and data slew, and the hand-off views of both databases.
 
 Open:
-- Data slew of the ECO: five pins of `u_pair_table/_03896_` at 323.5 ps at SS under the update, 3.5 ps over the limit. The ECO's repair now works to 4% under the limit (E5 on R13b's database then passed), but on E6 the net read 297.0 ps on the frozen extraction and 323.5 ps once its neighbours were routed again (wire capacitance 17.3 to 18.9 fF). A swap of the driver to SLVT after the ECO's route, which keeps every wire, was written but not run to the end. As written, it read every pin's slew one by one and had not finished after an hour, so it is not in the ECO. This is the third attempt at the ECO's data slew (E4, E5, E6).
-- Release 1.0 and the tag `v1.0` are not made, because the ECO is not signed off. The frozen block passed `signoff run --release`.
-- One `make signoff` from an empty build folder did not run in one piece at `5230bf0`. R14 ran from empty at `c228414` up to its swap stage, and R14b redid that stage onward.
-- The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R14b, recovered by E6).
-- Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage shares with the route repair and global route stages.
+- `make signoff` at `9b78c8b` did not end in one piece with both verdicts: its ECO sign-off run was killed for memory, as above, and was run again by `make eco-signoff` with nothing rebuilt. Run `make signoff` alone on this machine, with no other sign-off run beside it.
+- The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R15, recovered by E7).
+- The ECO's setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the ECO, both at or just above zero.
+- Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
 - Mutant survivor 6 and the fail-once of design review case D1 are reached only by resets shorter than the interface allows (record "Mutants"). Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
 ## Tools
