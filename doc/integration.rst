@@ -6,7 +6,7 @@ The block is hardened once and placed in every core beside the L1D tag and MSHR 
 Views
 -----
 
-The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF, the final netlist, SPEF and the SDC of both modes. ``make views`` writes them into ``build/l1d_prefetch/views`` from the final database, each timing model in an OpenROAD session with only its own corner loaded, since with several corners the fast model gets the slow clock-to-output. The models are of functional mode. Their ports are driven ideally, because the SDC's BUFx4 driver on the clock port would otherwise be counted into every arc, so the top level adds its own drivers. Output arcs are tables over the load. The SDCs read ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets count from. The views of the frozen block were written from the routed database of run R15 (``9b78c8b``) with the commands of ``make views``, and those of its ECO from run E7 with the commands of ``make eco-views``. In R15's views ``l1_probe_valid`` leaves 606.3 ps after ``core_clk`` at SS, 457.1 ps at TT and 374.3 ps at FF into 2.88 fF, the clock tree's insertion included. In E7's views, under the late kit update, it leaves 619.6 ps at SS, 467.3 ps at TT and 382.7 ps at FF into the same load. The SPEF is one file for every corner, because the kit has one set of extraction rules. The views leave out scan mode, the SRAMs' internal timing beyond their Liberty arcs, and any power or IR figure.
+The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF, the final netlist, SPEF and the SDC of both modes. ``make views`` writes them into ``build/l1d_prefetch/views`` from the final database, each timing model in an OpenROAD session with only its own corner loaded, since with several corners the fast model gets the slow clock-to-output. The models are of functional mode. Their ports are driven ideally, because the SDC's BUFx4 driver on the clock port would otherwise be counted into every arc, so the top level adds its own drivers. Output arcs are tables over the load. The SDCs read ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets count from. The views of the frozen block were written from the routed database of run R15 (``9b78c8b``) with the commands of ``make views``, and those of its ECO from run E7 with the commands of ``make eco-views``. Run R16 (``9b78c8b``) wrote them again with ``make views`` and ``make eco-views`` from its own databases (the frozen block and its ECO E8): the Liberty models, LEF abstracts, netlists and SDCs equal R15's and E7's byte for byte, and the SPEF files differ only in their date line; the GDS files differ (1,326 bytes in the frozen block's), and were not compared further. In R15's views ``l1_probe_valid`` leaves 606.3 ps after ``core_clk`` at SS, 457.1 ps at TT and 374.3 ps at FF into 2.88 fF, the clock tree's insertion included. In E7's views, under the late kit update, it leaves 619.6 ps at SS, 467.3 ps at TT and 382.7 ps at FF into the same load. The SPEF is one file for every corner, because the kit has one set of extraction rules. The views leave out scan mode, the SRAMs' internal timing beyond their Liberty arcs, and any power or IR figure.
 
 Outline and pins
 ----------------

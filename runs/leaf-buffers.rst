@@ -94,3 +94,12 @@ Run R15 and E7: one ``make signoff`` from empty
 R15 is ``make signoff`` on a clean checkout of ``9b78c8b`` (the stage above, and ``signoff/pending`` emptied, since sign-off fails a pending row under which nothing fails) with an empty build folder. The flow stages took 96 minutes after synthesis; the detailed router reached zero markers in 27 min 47 s on 12 threads (peak 14.2 GB). No script of the frozen block changed since ``5230bf0``, and every stage runs on a fixed thread count, so R15's frozen database gives R14b's figures: ``signoff run`` gave SIGNOFF PASS for ``l1d_prefetch`` (29 checks passed; ``runs/excerpts/r15_signoff.txt``) with setup +6.4 ps at SS and hold +2.0 ps at FF, and every own check passed. ``signoff run --release`` on it passed (``runs/excerpts/r15_release.txt``).
 
 E7 is the ECO within the same make. It repeats E6 up to the threshold swaps (-37.8 ps of SS setup on the frozen database under the update, 129 cells added, 222 nets routed again in a 26 min 10 s stage on 4 threads, 67 threshold swaps). The slew swap stage then found five pins over 310.4 ps, all five over the limit, the loads of one net at 323.5 ps, and swapped its driver, ``u_pair_table/_08993_``, from AO32x1_ASAP7_75t_R to AO32x1_ASAP7_75t_SL. After the swap no pin was over the tightened limit, and SS setup (+0.1 ps) and FF hold (+1.5 ps) did not move. ``make eco-report`` passed (``runs/excerpts/e7_eco_report.txt``). The ECO's ``signoff run`` within the make was killed by the kernel's out-of-memory killer after its coverage check (221 s), while ``signoff run --release`` on E7 and the ECO's view sessions ran beside it (47 GB in all), and the make ended in an error. ``make eco-signoff`` in the same build folder rebuilt nothing and gave SIGNOFF PASS for ``l1d_prefetch_eco`` with 30 checks passed (``runs/excerpts/e7_signoff.txt``), and ``signoff run --release`` on E7 passed (``runs/excerpts/e7_release.txt``). Electrical passed; every other figure equals E6's: setup +0.1 ps at SS, hold +9.4 / +8.7 / +1.5 ps at SS / TT / FF, clock pin slew 42.6 ps at TT, port skew 37.1 / 34.5 / 34.1 ps, IR drop 1.83%, power 76.2 mW. This is the fourth attempt at the ECO's data slew, after E4, E5 and E6.
+
+Run R16 and E8: ``make signoff`` in one piece
+---------------------------------------------
+
+R16 is ``make signoff`` on a clean checkout of ``9b78c8b`` with an empty build folder, started as the only heavy job on the machine; the release runs came after it. The make ended with status 0 after 12,941 s (3 h 35 min 41 s). The flow stages took 5,767 s after synthesis (clock tree 672 s, global route 1,545 s, detailed route 1,809 s); the detailed router reached zero markers in 27 min 33 s on 12 threads, with a peak of 14.0 GB. ``signoff run`` gave SIGNOFF PASS for ``l1d_prefetch``, 29 checks passed (``runs/excerpts/r16_signoff.txt``), and every own check passed: the four-state reset check (300 cycles), scan shift (16 chains, no mismatch), utilization (52.4% at the floor plan, 57.0% routed), SLVT share (17.23%) and the port clock check at SS and FF (417.0 to 487.4 ps against a mean of 453.9 ps at SS, 266.6 to 320.1 ps against 286.0 ps at FF).
+
+E8 is the ECO within the same make; its stages took 2,412 s (the incremental route 1,305 s on 4 threads). The slew swap stage found the same five pins as in E7 and swapped the same driver, ``u_pair_table/_08993_``, to AO32x1_ASAP7_75t_SL. ``signoff run`` gave SIGNOFF PASS for ``l1d_prefetch_eco``, 30 checks passed (``runs/excerpts/e8_signoff.txt``), and ``make eco-report`` passed (``runs/excerpts/e8_eco_report.txt``).
+
+Every figure in the ``figures`` table of the two sign-off reports equals R15's and E7's except ``rtl_simulation_s``, a run time; the ECO report's lines equal E7's line for line. The excerpts differ from R15's and E7's only in the order in which the checks finished and in their run times. ``signoff run --release`` then ran on R16 (1,652 s) and on E8 (1,605 s), one after the other, and passed on both (``runs/excerpts/r16_release.txt``, ``runs/excerpts/e8_release.txt``). ``flow/picture.py`` on E8's final DEF drew the same image as E6 and E7, byte for byte.

@@ -2,19 +2,19 @@
 
 The L1 data cache's pointer-chase prefetcher of a server core, hardened as one partition on ASAP7 at 0.85 GHz. It learns producer and consumer loads from the committed load stream, probes the L1 for the consumers' lines when a trained producer commits again, fetches missing lines from the L2 into a 32-line prefetch buffer, and promotes a buffered line into the L1 when a demand lookup hits it. A probe that hits the L1 or an MSHR moves on to the producer's next consumer. The block has about 50,000 cells and nine SRAMs in an L-shaped outline, whose north-east notch holds the L1D tag and MSHR block.
 
-![routed ECO'd block, run E7](runs/images/routed_e6.png)
+![routed ECO'd block, run E8](runs/images/routed_e6.png)
 
-The picture is the one drawn from E6, since E7's differs from it by one threshold swap and drew the same image, byte for byte.
+The picture is the one drawn from E6; `flow/picture.py` on the final DEF of E7 and of E8 drew the same image, byte for byte, since they differ from E6 by one threshold swap.
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for the core top level are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R15 is `make signoff` on a clean checkout of `9b78c8b` with an empty build folder. It rebuilt the frozen block to GDS, and `signoff run` on it ended in SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r15_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E7), which ends with a new stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour: in E7 one driver, whose five loads read 323.5 ps at SS, the miss that kept E6 from signing off (record "Leaf buffers and the ECO's slew margin"). The ECO's `make eco-report` passed. The ECO's `signoff run` within that make was killed by the kernel's out-of-memory killer, because a release run and view sessions ran beside it on this 48 GB machine, so the make ended in an error. `make eco-signoff`, run again in the same build folder, rebuilt nothing and ended in SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e7_signoff.txt`), and its `make eco-report` passed again. `signoff run --release` passed on both configurations (`runs/excerpts/r15_release.txt`, `runs/excerpts/e7_release.txt`). `signoff/pending` is empty.
+**Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R16 is one `make signoff` on a clean checkout of `9b78c8b` with an empty build folder, run as the only heavy job on this machine. It ended with status 0 after 12,941 s (3 h 36 min). It rebuilt the frozen block to GDS, and `signoff run` on it gave SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r16_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E8, within the same make): `signoff run` gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e8_signoff.txt`), and `make eco-report` passed (`runs/excerpts/e8_eco_report.txt`). The ECO ends with a stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour; in E8, as in E7, that is one driver, whose five loads read 323.5 ps at SS (record "Leaf buffers and the ECO's slew margin"). `signoff run --release` on R16 and on E8, run one after the other once the make had ended, gave SIGNOFF PASS on both configurations (`runs/excerpts/r16_release.txt`, `runs/excerpts/e8_release.txt`). `signoff/pending` is empty.
 
-R15's flow stages took 96 minutes after synthesis; its detailed router reached zero markers in 27 min 47 s on 12 threads. Its frozen database gives the same sign-off figures as R14b's (`5230bf0`, whose stages were run in two pieces), since no script of the frozen block changed and every stage runs on a fixed thread count. The frozen block's RTL is that of `c6ec82e`. The views of both databases were written from R15 and E7 with the commands of `make views` and `make eco-views`, one corner a session.
+The first run at `9b78c8b`, R15 with its ECO E7, gave the same figures, but its make did not end in one piece: the ECO's `signoff run` within it was killed for memory while a release run and view sessions ran beside it, and `make eco-signoff` gave the ECO's verdict afterwards with nothing rebuilt. R16 repeats it alone. Every sign-off figure of R16 and E8 equals R15's and E7's, since no script changed and every stage runs on a fixed thread count; only the run times of the checks differ. R16's flow stages took 96 minutes after synthesis; its detailed router reached zero markers in 27 min 33 s on 12 threads (peak 14.0 GB). The ECO's stages took 40 minutes. The frozen block's RTL is that of `c6ec82e`. The views of both databases were written from R15 and E7, and again from R16 and E8, with `make views` and `make eco-views`, one corner a session; R16's Liberty models, LEF abstracts, netlists and SDCs equal R15's byte for byte, and E8's equal E7's (integration notes, section "Views").
 
-| target | limit | frozen block (R15, `9b78c8b`) | ECO on the update (E7, `9b78c8b`) | source |
+| target | limit | frozen block (R16, `9b78c8b`) | ECO on the update (E8, `9b78c8b`) | source |
 |---|---|---|---|---|
 | loads searched per cycle | at least 2.0 | 2.0 | same RTL | bench `test=workload` |
 | probes per cycle, ready high | at least 1.0 | 1.0 | same RTL | bench `test=workload` |
@@ -29,7 +29,7 @@ R15's flow stages took 96 minutes after synthesis; its detailed router reached z
 | clock pin slew at TT | 60 ps | 40.3 ps (worst pin) | 42.6 ps (worst pin) | sign-off |
 | port registers near the mean clock arrival | within 5% of the period | pass at SS and FF (417.0 to 487.4 ps against a mean of 453.9 ps at SS, 266.6 to 320.1 against 286.0 at FF) | - | `scripts/port_clock.tcl` |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off |
-| router time | about two hours or less | 27 min 47 s to zero markers, 12 threads (stage 30 min 18 s) | 26 min 10 s incremental stage, 4 threads | record |
+| router time | about two hours or less | 27 min 33 s to zero markers, 12 threads (stage 30 min 9 s) | 21 min 45 s incremental stage, 4 threads | record |
 | IR drop | 2% a rail | 1.74% | 1.83% | sign-off |
 | power, TT | reported | 75.3 mW | 76.2 mW | sign-off |
 | die area (box) | at most 45,300 um2 | 45,266.8 um2 (212.76 x 212.76 um) | unchanged | sign-off goals |
@@ -45,7 +45,7 @@ R15's flow stages took 96 minutes after synthesis; its detailed router reached z
 | SRAM places, grid, outline, pins | unchanged by the ECO | - | unchanged (sign-off frozen passes) | `scripts/eco_report.py`, sign-off frozen |
 | buffer line protocol | model-checked | both models pass | - | `make model` |
 
-The ECO report (`scripts/eco_report.py`, run E7; `runs/excerpts/e7_eco_report.txt`) times both databases with their own extraction, in ps:
+The ECO report (`scripts/eco_report.py`, run E8; `runs/excerpts/e8_eco_report.txt`) times both databases with their own extraction, in ps:
 
 | state | mode | SS setup WNS | SS setup TNS | SS hold | FF setup | FF hold |
 |---|---|---|---|---|---|---|
@@ -56,11 +56,10 @@ The ECO report (`scripts/eco_report.py`, run E7; `runs/excerpts/e7_eco_report.tx
 | ECO, update RC | func | +0.1 | 0 | +9.4 | +148.0 | +1.5 |
 | ECO, update RC | shift | +878.8 | 0 | +17.8 | +1003.9 | +6.1 |
 
-Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off and the release bars of the frozen block and of its ECO on the late kit update (R15 and E7), the ECO's clock pin slew (42.6 ps at TT) and data slew, and the hand-off views of both databases.
+Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off of the frozen block and of its ECO on the late kit update in one uninterrupted `make signoff` (R16 and E8), the release bars of both, the ECO's clock pin slew (42.6 ps at TT) and data slew, and the hand-off views of both databases.
 
 Open:
-- `make signoff` at `9b78c8b` did not end in one piece with both verdicts: its ECO sign-off run was killed for memory, as above, and was run again by `make eco-signoff` with nothing rebuilt. Run `make signoff` alone on this machine, with no other sign-off run beside it.
-- The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R15, recovered by E7).
+- The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R16, recovered by E8).
 - The ECO's setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the ECO, both at or just above zero.
 - Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
 - Mutant survivor 6 and the fail-once of design review case D1 are reached only by resets shorter than the interface allows (record "Mutants"). Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
