@@ -37,7 +37,7 @@ port                  dir   width meaning
 ``demand{i}_entry``   out   5     the buffer entry that holds the line
 ===================== ===== ===== ==================================================
 
-A hit means that the line will be promoted to the L1 through the fill port, once. The L1 must not fetch a line that hit from the L2.
+A hit means that the line will be promoted to the L1 through the fill port, once, within the bound given under "A fill against a promote at the buffer SRAM". The L1 must not fetch a line that hit from the L2.
 
 L1 probe
 ~~~~~~~~
@@ -198,7 +198,11 @@ Invalidation against a fill, a demand hit or a promote
     A demand lookup that compares in the same cycle as the invalidation is ordered first: it hits and the entry becomes stale. Later lookups miss a stale or dropping entry. An invalidation that meets a pending entry in the cycle that its request is sent treats it as sent. The L1 applies every invalidation of X that it receives from the cycle of its own lookup of X until the last promote beat of X to the promoted line: the promoted data serves only the lookups made before the invalidation, and is not kept as a valid L1 line.
 
 A fill against a promote at the buffer SRAM
-    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. The order of promotes of different lines is free.
+    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. An entry is due for promotion from the cycle after it is both filled and hit until it is freed, and while any entry is due no new L2 request is picked. Requests picked earlier are sent and filled as usual. The order of promotes of different lines is free.
+
+    With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port at most 18 + 5k cycles after its hit is on ``demand{i}_hit``, where k is the number of promotes that start ahead of it. When the hit comes before the line is filled, the bound is 21 + 5k cycles after the cycle in which the line's last fill beat is on the ports. k is at most 31, so a promote is offered within 173 cycles of its hit (176 of its last fill beat), and within 18 (21) when no other promote is due. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
+
+    The frozen block of release 1.0 picks requests without regard to promotes, so an L2 that sends a beat in every cycle delays its promotes without bound. The rule above is carried by the promote ECO.
 
 A fill for an entry that does not wait for one
     The beat is dropped and counted in FILL_DROP.

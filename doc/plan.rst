@@ -99,13 +99,27 @@ Victim choice
     A free entry, else a filled entry with neither hit nor stale. Each kind is searched from a circular replacement pointer that moves past every allocated entry, so entries are reused in allocation order. The victim of a cycle is masked out of both demand compares of that cycle, and a demand lookup of the line being allocated hits the new entry.
 
 Requests and credits
-    A pending entry that is not yet requested is requested when the block holds a credit and fewer than L2_LIMIT requests are outstanding, lowest entry first. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
+    A pending entry that is not yet requested is requested when the block holds a credit, fewer than L2_LIMIT requests are outstanding and no promote is due (see Promote), lowest entry first. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
 
 Fill
     A beat for a pending, requested entry writes its SRAM row in the cycle after it arrives. After both beats the entry is filled, or freed if dropping. A fill and an invalidation of one entry in the same cycle apply the fill first.
 
 Promote
     An entry that is filled and hit is promoted: its two rows are read, beat 0 first, into a two-entry output stage, in cycles with no fill write. The lowest such entry goes first. Only one promote is in progress at a time, and it starts when the output stage is empty, because ``l1_fill_ready`` does not reach the start decision. With ready high that is one line every 5 cycles. The entry is free from the cycle after the L1 takes the second beat.
+
+Promote hold
+    A flop (``promote_hold``) is set in the cycle after any entry is filled and hit and not being freed, and while it is set no L2 request is picked. The fill beats that can still take the SRAM are then those of the lines already requested, and ``outstanding_count`` keeps them to L2_LIMIT, at most 8, the same as the credits. A fill stream therefore ends within 16 beats, and the promote reads get their cycles.
+
+    The bound, for a lookup on the ports in cycle n that hits a filled entry, with ``l1_fill_ready`` high:
+
+    - The entry is hit at the compare in cycle n + 1 and is due in cycle n + 2. A request can still be picked in cycle n + 2, and the hold stops picks from cycle n + 3.
+    - Every beat that writes the SRAM from cycle n + 3 on was on the ports in cycle n + 2 or later, so its line was still outstanding after the picks of cycle n + 2. That is at most 8 lines and 16 beats.
+    - A promote takes 5 cycles without fill writes: its start, two reads, and two cycles in which its beats leave the output stage. A promote that starts ahead of this one costs at most 5 cycles besides fill writes, and this one's first beat is offered two cycles after its first read.
+    - Its first read is therefore at most in cycle n + 3 + 16 + 5k, and its first beat is offered at most in cycle n + 21 + 5k, which is 18 + 5k cycles after the hit is on ``demand{i}_hit`` in cycle n + 3.
+    - k counts promotes that start ahead of it. Each other entry can start at most once while this one waits, because an entry freed after cycle n + 2 is allocated again as pending and its request waits behind the hold. So k is at most 31.
+    - When the hit comes first, the line's last beat on the ports in cycle f writes in cycle f + 1, and the entry is due in cycle f + 2, as with n = f above, so the bound is 21 + 5k cycles after f.
+
+    The hold costs nothing while no promote is due. While one is due the L2 requests wait, so under a stream of demand hits the prefetches reach the L2 later, and more pending entries can wait for a request. The probe and search rates do not depend on it. Without the hold (the frozen block of release 1.0) an L2 that sends a beat in every cycle takes every SRAM cycle while the block keeps requesting, and a promote waits as long as the stream lasts.
 
 Registers and the snapshot handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +334,6 @@ Known weaknesses
 
 These were found by reasoning, by the protocol models or while writing the bench, and are not yet fixed or bounded.
 
-- Promote reads wait while fill beats arrive in consecutive cycles, so an L2 that fills every cycle delays promotes without bound. The bench's L2 leaves a free cycle after three beats.
 - A promote starts only when its output stage is empty, so promotes run at one line every 5 cycles at best.
 - The walker's duplicate compare does not wait for the buffer's answer, so a candidate can be dropped for a line that the walker then does not probe.
 - ``ahb_hsize`` is ignored, so a byte or halfword write writes the whole register.
