@@ -200,7 +200,7 @@ Invalidation against a fill, a demand hit or a promote
 A fill against a promote at the buffer SRAM
     A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. An entry is due for promotion from the cycle after it is both filled and hit until it is freed, and while any entry is due no new L2 request is picked. Requests picked earlier are sent and filled as usual. The order of promotes of different lines is free.
 
-    With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port at most 18 + 5k cycles after its hit is on ``demand{i}_hit``, where k is the number of promotes that start ahead of it. When the hit comes before the line is filled, the bound is 21 + 5k cycles after the cycle in which the line's last fill beat is on the ports. k is at most 31, so a promote is offered within 173 cycles of its hit (176 of its last fill beat), and within 18 (21) when no other promote is due. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
+    With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port at most 18 + 5k cycles after its hit is on ``demand{i}_hit``. When the hit comes before the line is filled, the bound is 21 + 5k cycles after the cycle in which the line's last fill beat is on the ports. The entry is due from the cycle before its hit is on ``demand{i}_hit``, or from the second cycle after its last fill beat is on the ports, whichever is later, and k is the number of other lines with a promote beat offered from that cycle until this promote's first beat. k is at most 31, so a promote is offered within 173 cycles of its hit (176 of its last fill beat), and within 18 (21) when no other line is promoted meanwhile. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
 
     The frozen block of release 1.0 picks requests without regard to promotes, so an L2 that sends a beat in every cycle delays its promotes without bound. The rule above is carried by the promote ECO.
 

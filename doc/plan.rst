@@ -114,9 +114,9 @@ Promote hold
 
     - The entry is hit at the compare in cycle n + 1 and is due in cycle n + 2. A request can still be picked in cycle n + 2, and the hold stops picks from cycle n + 3.
     - Every beat that writes the SRAM from cycle n + 3 on was on the ports in cycle n + 2 or later, so its line was still outstanding after the picks of cycle n + 2. That is at most 8 lines and 16 beats.
-    - A promote takes 5 cycles without fill writes: its start, two reads, and two cycles in which its beats leave the output stage. A promote that starts ahead of this one costs at most 5 cycles besides fill writes, and this one's first beat is offered two cycles after its first read.
-    - Its first read is therefore at most in cycle n + 3 + 16 + 5k, and its first beat is offered at most in cycle n + 21 + 5k, which is 18 + 5k cycles after the hit is on ``demand{i}_hit`` in cycle n + 3.
-    - k counts promotes that start ahead of it. Each other entry can start at most once while this one waits, because an entry freed after cycle n + 2 is allocated again as pending and its request waits behind the hold. So k is at most 31.
+    - A promote takes 5 cycles without fill writes: its start, two reads, and two cycles in which its beats leave the output stage. Another line's promote that still has a beat to offer in cycle n + 2 or later costs this one at most 5 cycles besides fill writes, and one whose last beat is offered before cycle n + 2 costs nothing, since the next start can then be in cycle n + 2. This one's first beat is offered two cycles after its first read.
+    - With k such promotes, its first read is at most in cycle n + 3 + 16 + 5k, and its first beat is offered at most in cycle n + 21 + 5k, which is 18 + 5k cycles after the hit is on ``demand{i}_hit`` in cycle n + 3.
+    - k counts the other lines with a promote beat offered from cycle n + 2 until this promote's first beat, which a testbench sees at the fill port. Each other entry is promoted at most once while this one waits, because an entry freed after cycle n + 2 is allocated again as pending and its request waits behind the hold. So k is at most 31.
     - When the hit comes first, the line's last beat on the ports in cycle f writes in cycle f + 1, and the entry is due in cycle f + 2, as with n = f above, so the bound is 21 + 5k cycles after f.
 
     The hold costs nothing while no promote is due. While one is due the L2 requests wait, so under a stream of demand hits the prefetches reach the L2 later, and more pending entries can wait for a request. The probe and search rates do not depend on it. Without the hold (the frozen block of release 1.0) an L2 that sends a beat in every cycle takes every SRAM cycle while the block keeps requesting, and a promote waits as long as the stream lasts.
