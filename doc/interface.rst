@@ -198,11 +198,14 @@ Invalidation against a fill, a demand hit or a promote
     A demand lookup that compares in the same cycle as the invalidation is ordered first: it hits and the entry becomes stale. Later lookups miss a stale or dropping entry. An invalidation that meets a pending entry in the cycle that its request is sent treats it as sent. The L1 applies every invalidation of X that it receives from the cycle of its own lookup of X until the last promote beat of X to the promoted line: the promoted data serves only the lookups made before the invalidation, and is not kept as a valid L1 line.
 
 A fill against a promote at the buffer SRAM
-    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. An entry is due for promotion from the cycle after it is both filled and hit until it is freed, and while any entry is due no new L2 request is picked. Requests picked earlier are sent and filled as usual. The order of promotes of different lines is free.
+    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. An entry is due for promotion from the cycle after it is both filled and hit until it is freed. A request picked in the first cycle that an entry is due is still sent, and from the next cycle on no request is picked while any entry is due. For a lookup on the ports in cycle n that hits a filled line, ``l2_req_valid`` can therefore be high in cycle n + 3 and is low from cycle n + 4 until the promotes are done. Requests picked earlier are filled as usual. The order of promotes of different lines is free.
 
-    With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port at most 18 + 5k cycles after its hit is on ``demand{i}_hit``. When the hit comes before the line is filled, the bound is 21 + 5k cycles after the cycle in which the line's last fill beat is on the ports. The entry is due from the cycle before its hit is on ``demand{i}_hit``, or from the second cycle after its last fill beat is on the ports, whichever is later, and k is the number of other lines with a promote beat offered from that cycle until this promote's first beat. k is at most 31, so a promote is offered within 173 cycles of its hit (176 of its last fill beat), and within 18 (21) when no other line is promoted meanwhile. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
+    With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port by cycle max(h + 18, f + 21) + 5k, where h is the cycle in which its hit is on ``demand{i}_hit`` and f the cycle in which the line's last fill beat is on the ports (for a line filled before its lookup, by h + 18 + 5k). The entry is due from cycle max(h - 1, f + 2), and k is the number of other lines with a promote beat offered from that cycle until this promote's first beat. k is at most 31, so a promote is offered within 173 cycles of its hit or 176 of its last fill beat, whichever is later, and within 18 or 21 when no other line is promoted meanwhile. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
 
     The frozen block of release 1.0 picks requests without regard to promotes, so an L2 that sends a beat in every cycle delays its promotes without bound. The rule above is carried by the promote ECO.
+
+Requests in turn
+    Each pick takes the first pending entry that is not yet requested, counting round the 32 entries from the one after the entry last sent. A pending entry is therefore sent after at most 31 other requests. Release 1.0 picked the lowest entry, so an entry could wait for its request for as long as lower entries kept being allocated, and a demand hit on it was never promoted. This order is also carried by the promote ECO.
 
 A fill for an entry that does not wait for one
     The beat is dropped and counted in FILL_DROP.

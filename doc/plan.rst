@@ -99,7 +99,7 @@ Victim choice
     A free entry, else a filled entry with neither hit nor stale. Each kind is searched from a circular replacement pointer that moves past every allocated entry, so entries are reused in allocation order. The victim of a cycle is masked out of both demand compares of that cycle, and a demand lookup of the line being allocated hits the new entry.
 
 Requests and credits
-    A pending entry that is not yet requested is requested when the block holds a credit, fewer than L2_LIMIT requests are outstanding and no promote is due (see Promote), lowest entry first. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
+    A pending entry that is not yet requested is requested when the block holds a credit, fewer than L2_LIMIT requests are outstanding and ``promote_hold`` is clear (see Promote hold). The pick takes the first such entry from ``request_pointer``, which moves to the entry after each one sent, so the entries are served in turn. ``outstanding_count`` counts a request from its pick until the cycle in which its last beat writes the SRAM, and falls at the end of that cycle. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
 
 Fill
     A beat for a pending, requested entry writes its SRAM row in the cycle after it arrives. After both beats the entry is filled, or freed if dropping. A fill and an invalidation of one entry in the same cycle apply the fill first.
@@ -108,7 +108,7 @@ Promote
     An entry that is filled and hit is promoted: its two rows are read, beat 0 first, into a two-entry output stage, in cycles with no fill write. The lowest such entry goes first. Only one promote is in progress at a time, and it starts when the output stage is empty, because ``l1_fill_ready`` does not reach the start decision. With ready high that is one line every 5 cycles. The entry is free from the cycle after the L1 takes the second beat.
 
 Promote hold
-    A flop (``promote_hold``) is set in the cycle after any entry is filled and hit and not being freed, and while it is set no L2 request is picked. The fill beats that can still take the SRAM are then those of the lines already requested, and ``outstanding_count`` keeps them to L2_LIMIT, at most 8, the same as the credits. A fill stream therefore ends within 16 beats, and the promote reads get their cycles.
+    A flop (``promote_hold``) is set in the cycle after any entry is due, that is filled and hit and not being freed, and while it is set no pick is sent and no entry is marked requested. The fill beats that can still take the SRAM are then those of the lines already requested, and ``outstanding_count`` keeps them to L2_LIMIT, at most 8, the same as the credits. A fill stream therefore ends within 16 beats, and the promote reads get their cycles.
 
     The bound, for a lookup on the ports in cycle n that hits a filled entry, with ``l1_fill_ready`` high:
 
@@ -117,7 +117,8 @@ Promote hold
     - A promote takes 5 cycles without fill writes: its start, two reads, and two cycles in which its beats leave the output stage. Another line's promote that still has a beat to offer in cycle n + 2 or later costs this one at most 5 cycles besides fill writes, and one whose last beat is offered before cycle n + 2 costs nothing, since the next start can then be in cycle n + 2. This one's first beat is offered two cycles after its first read.
     - With k such promotes, its first read is at most in cycle n + 3 + 16 + 5k, and its first beat is offered at most in cycle n + 21 + 5k, which is 18 + 5k cycles after the hit is on ``demand{i}_hit`` in cycle n + 3.
     - k counts the other lines with a promote beat offered from cycle n + 2 until this promote's first beat, which a testbench sees at the fill port. Each other entry is promoted at most once while this one waits, because an entry freed after cycle n + 2 is allocated again as pending and its request waits behind the hold. So k is at most 31.
-    - When the hit comes first, the line's last beat on the ports in cycle f writes in cycle f + 1, and the entry is due in cycle f + 2, as with n = f above, so the bound is 21 + 5k cycles after f.
+    - When the line is still pending at the compare, its last beat on the ports in cycle f writes in cycle f + 1, and the entry is due in cycle max(n, f) + 2. The same steps with max(n, f) in place of n give max(h + 18, f + 21) + 5k, with h = n + 3. A lookup in cycles f - 3 to f - 1 is answered in cycles f to f + 2, and its promote can be offered up to 21 + 5k cycles after f, later than 18 + 5k after the hit.
+    - The 16 beats rest on ``outstanding_count`` falling only in the cycle of a line's last write. Were it to fall when the beat is on the ports, a pick in cycle n + 2 could add a ninth line. The credits alone bound nothing here, since the L2 may return a credit before it fills.
 
     The hold costs nothing while no promote is due. While one is due the L2 requests wait, so under a stream of demand hits the prefetches reach the L2 later, and more pending entries can wait for a request. The probe and search rates do not depend on it. Without the hold (the frozen block of release 1.0) an L2 that sends a beat in every cycle takes every SRAM cycle while the block keeps requesting, and a promote waits as long as the stream lasts.
 
