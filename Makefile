@@ -71,4 +71,5 @@ port-clock: $(FINAL).odb
 include flow/synth.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/promote.mk
 include model/murphi/model.mk

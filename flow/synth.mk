@@ -12,7 +12,7 @@ SYNTH_THREADS ?= 4
 
 SYNTH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_SCRIPTS = flow/synth.tcl $(SYNTH_ABC_SCRIPT) $(DESIGN_JSON)
-SYNTH_SETTINGS = $(SYNTH_TOP) | $(SYNTH_VT) | $(SYNTH_PERIOD_PS) | $(SYNTH_UNITS) | $(FLOW_HOME)
+SYNTH_SETTINGS = $(SYNTH_TOP) | $(SYNTH_VT) | $(SYNTH_PERIOD_PS) | $(SYNTH_UNITS) | $(FLOW_HOME)$(if $(SYNTH_DONT_USE_FILE), | $(shell cat $(SYNTH_DONT_USE_FILE)))
 
 .PHONY: synth synth-timing synth-inputs
 

@@ -29,6 +29,15 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
   lappend dont_use -dont_use $pattern
 }
 
+# An ECO's netlist also leaves out what the late kit update bars.
+if {[info exists ::env(SYNTH_DONT_USE_FILE)] && $::env(SYNTH_DONT_USE_FILE) ne ""} {
+  set handle [open $::env(SYNTH_DONT_USE_FILE)]
+  foreach name [split [string trim [read $handle]] \n] {
+    lappend dont_use -dont_use $name
+  }
+  close $handle
+}
+
 # READ
 set blackboxes {}
 foreach macro $macros {

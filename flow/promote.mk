@@ -1,0 +1,102 @@
+# PROMOTE ECO
+# The promote hold and the request order of the interface specification,
+# carried onto the kit-update ECO's routed database. The RTL and bench
+# change is eco/promote/promote.patch, applied to a copy of rtl/ and tb/.
+PROMOTE_BUILD = build/l1d_prefetch_promote
+PROMOTE_SRC = $(PROMOTE_BUILD)/src
+PROMOTE_START = $(ECO_BUILD)/eco_final.odb
+PROMOTE_REPORTS = $(PROMOTE_BUILD)/reports
+PROMOTE_ENV = FLOW_SETTINGS_EXTRA=flow/eco_settings.tcl SDC_FILE=$(FLOW_SDC) REPORT_DIR=$(PROMOTE_REPORTS)
+PROMOTE_CONFIG = signoff/$(DESIGN)_promote.toml
+PROMOTE_VIEWS_DIR = $(PROMOTE_BUILD)/views
+
+.PHONY: promote-src promote-synth promote
+
+promote-src: $(PROMOTE_SRC)/patched
+
+# PATCHED SOURCES
+$(PROMOTE_SRC)/patched: eco/promote/promote.patch $(wildcard rtl/*.sv tb/*)
+	rm -rf $(PROMOTE_SRC)
+	mkdir -p $(PROMOTE_SRC)
+	cp -r rtl tb $(PROMOTE_SRC)/
+	patch -p1 -s -d $(PROMOTE_SRC) < eco/promote/promote.patch
+	touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the frozen block, with the update's
+# barred cells left out.
+promote-synth: $(PROMOTE_SRC)/patched $(KIT_UPDATE)/kit_update.rpt
+	$(MAKE) --no-print-directory synth DESIGN_JSON=eco/promote/design.json SYNTH_OUT=$(PROMOTE_BUILD) \
+	  SYNTH_DONT_USE_FILE=$(KIT_UPDATE)/dont_use.txt
+
+
+# PATCH
+# The patched netlist is linked on the kit's views, the changed registers'
+# fan-in cones are copied into the kit-update ECO's routed database and the
+# dead gates swept. New flops join the scan chains.
+PROMOTE_PATCH_INPUTS = $(PROMOTE_BUILD)/1_synth.v $(PROMOTE_START) $(ECO_BUILD)/eco_final.spef \
+  $(FLOW_BUILD)/scan_chains.txt flow/promote_link.tcl flow/promote_patch.py scripts/scan_shift.py
+
+$(PROMOTE_BUILD)/promote_patch.inputs: promote-synth flow-force
+	@$(call flow_stamp,$@,$(PROMOTE_PATCH_INPUTS),SCAN)
+
+$(PROMOTE_BUILD)/promote_patch.odb $(PROMOTE_BUILD)/promote_repair.odb $(PROMOTE_BUILD)/promote_route.odb \
+  $(PROMOTE_BUILD)/promote_route.spef $(PROMOTE_BUILD)/promote_swap.odb $(PROMOTE_BUILD)/promote_slew.odb \
+  $(PROMOTE_BUILD)/promote_final.odb $(PROMOTE_BUILD)/promote_final.gds \
+  $(PROMOTE_VIEWS_DIR)/%: private FLOW_LOGS = $(PROMOTE_BUILD)/logs
+
+$(PROMOTE_BUILD)/promote_patch.odb: $(PROMOTE_BUILD)/promote_patch.inputs
+	@mkdir -p $(PROMOTE_REPORTS) $(PROMOTE_BUILD)/logs
+	@$(call flow_run,promote_link,NETLIST=$(PROMOTE_BUILD)/1_synth.v OUTPUT=$(PROMOTE_BUILD)/patched_netlist.odb \
+	  $(OPENROAD) -no_init -exit flow/promote_link.tcl)
+	@$(call flow_run,promote_patch,INPUT=$(PROMOTE_START) PATCHED=$(PROMOTE_BUILD)/patched_netlist.odb OUTPUT=$@.part \
+	  REPORT_DIR=$(PROMOTE_REPORTS) CHAINS_IN=$(FLOW_BUILD)/scan_chains.txt CHAINS_OUT=$(PROMOTE_BUILD)/scan_chains.txt \
+	  SPEF=$(ECO_BUILD)/eco_final.spef SPEF_OUT=$(PROMOTE_BUILD)/promote_kept.spef $(OPENROAD) -python -exit flow/promote_patch.py)
+	mv $@.part $@
+	@head -6 $(PROMOTE_REPORTS)/promote_patch.rpt
+
+# REPAIR AND ROUTE
+# The new cells are legalized with every other cell locked, slew, setup and
+# hold repaired under the update, and the touched nets routed again.
+$(PROMOTE_BUILD)/promote_repair.odb: $(PROMOTE_BUILD)/promote_patch.odb $(KIT_UPDATE)/kit_update.rpt \
+    flow/promote_eco.tcl flow/eco_settings.tcl flow/timing.tcl $(FLOW_CONSTRAINTS)
+	@$(call flow_run,promote_repair,$(PROMOTE_ENV) INPUT=$< SPEF=$(PROMOTE_BUILD)/promote_kept.spef \
+	  ADDED=$(PROMOTE_REPORTS)/promote_added.txt TOUCHED=$(PROMOTE_REPORTS)/promote_touched.txt OUTPUT=$@ \
+	  $(OPENROAD) -no_init -exit flow/promote_eco.tcl)
+	@cat $(PROMOTE_REPORTS)/promote_timing.rpt $(PROMOTE_REPORTS)/promote_changes.rpt
+
+$(PROMOTE_BUILD)/promote_route.odb: $(PROMOTE_BUILD)/promote_repair.odb flow/incremental_route.tcl
+	@$(call incremental_route,$<,$@,$(PROMOTE_BUILD)/logs,$(PROMOTE_ENV),promote_drt_violations.rpt)
+
+$(PROMOTE_BUILD)/promote_route.spef: $(PROMOTE_BUILD)/promote_route.odb flow/extract.tcl
+	@$(call flow_run,promote_route_extract,$(PROMOTE_ENV) INPUT=$< SPEF=$@.tmp $(OPENROAD) -no_init -exit flow/extract.tcl)
+	mv $@.tmp $@
+
+# SWAPS AND FINISH
+# The same threshold and slew swaps on the routed wires as the kit-update ECO.
+$(PROMOTE_BUILD)/promote_swap.odb: $(PROMOTE_BUILD)/promote_route.odb $(PROMOTE_BUILD)/promote_route.spef \
+    flow/route_swap.tcl flow/apply_swaps.py
+	@$(call flow_run,promote_swap,$(PROMOTE_ENV) INPUT=$< SPEF=$(PROMOTE_BUILD)/promote_route.spef \
+	  SWAPS=$(PROMOTE_BUILD)/promote_swaps.txt $(OPENROAD) -no_init -exit flow/route_swap.tcl)
+	@cat $(PROMOTE_REPORTS)/route_swap_timing.rpt
+	@$(call flow_run,promote_apply,INPUT=$< SWAPS=$(PROMOTE_BUILD)/promote_swaps.txt OUTPUT=$@ \
+	  $(OPENROAD) -python -exit flow/apply_swaps.py)
+
+$(PROMOTE_BUILD)/promote_slew.odb: $(PROMOTE_BUILD)/promote_swap.odb $(PROMOTE_BUILD)/promote_route.spef \
+    flow/eco_slew_swap.tcl flow/apply_swaps.py
+	@$(call flow_run,promote_slew_swap,$(PROMOTE_ENV) INPUT=$< SPEF=$(PROMOTE_BUILD)/promote_route.spef \
+	  SWAPS=$(PROMOTE_BUILD)/promote_slew_swaps.txt $(OPENROAD) -no_init -exit flow/eco_slew_swap.tcl)
+	@cat $(PROMOTE_REPORTS)/eco_slew_swap.rpt
+	@$(call flow_run,promote_slew_apply,INPUT=$< SWAPS=$(PROMOTE_BUILD)/promote_slew_swaps.txt OUTPUT=$@ \
+	  $(OPENROAD) -python -exit flow/apply_swaps.py)
+
+$(PROMOTE_BUILD)/promote_final.odb: $(PROMOTE_BUILD)/promote_slew.odb flow/finish.tcl
+	@$(call flow_run,promote_final,$(PROMOTE_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) -no_init -exit flow/finish.tcl)
+	@cat $(PROMOTE_REPORTS)/final_timing.rpt
+
+$(PROMOTE_BUILD)/promote_final.gds: $(PROMOTE_BUILD)/promote_final.odb flow/stream.py
+	@$(call flow_run,promote_stream,$(PICTURE_PYTHON) flow/stream.py $(PROMOTE_BUILD)/promote_final.def \
+	  $(PROMOTE_BUILD)/promote_final.part.gds)
+	mv $(PROMOTE_BUILD)/promote_final.part.gds $@
+
+promote: $(PROMOTE_BUILD)/promote_final.gds

@@ -1,0 +1,178 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/timing.tcl
+if {$platform_dir ne $kit_update_dir} {
+  utl::error FLW 60 "the ECO times with the kit update's RC: set FLOW_SETTINGS_EXTRA to flow/eco_settings.tcl"
+}
+set_thread_count $thread_count
+set reports $::env(REPORT_DIR)
+set timing_report $reports/promote_timing.rpt
+file delete $timing_report
+
+proc read_list {path} {
+  if {![file readable $path]} {
+    utl::error FLW 61 "cannot read $path"
+  }
+  set channel [open $path]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  if {[llength $names] == 0} {
+    utl::error FLW 61 "$path is empty"
+  }
+  return $names
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# SESSION
+read_design_after_tree
+set_layer_parasitics
+set_dont_use $dont_use_cells
+set_dont_use [read_list $kit_update_dir/dont_use.txt]
+set block [ord::get_db_block]
+remove_fillers
+
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    set guided 1
+    break
+  }
+}
+if {!$guided} {
+  utl::error FLW 71 "$::env(INPUT) has no route guides for the incremental global route"
+}
+
+# PATCH CELLS
+# The patch stage put each new cell at the mean of its neighbours. They are
+# legalized with every other cell locked.
+set added {}
+foreach name [read_list $::env(ADDED)] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 91 "patch cell $name is not in $::env(INPUT)"
+  }
+  dict set added $name $inst
+}
+
+proc legalize_only {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The patch stage changed its nets before the incremental global route
+# began, so each of them is marked by taking one pin off and back on.
+global_route -start_incremental
+set patched_nets [read_list $::env(TOUCHED)]
+foreach name $patched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+legalize_only $added
+
+# SNAPSHOT
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# TIMING UNDER THE UPDATE
+# Nets that the patch left alone keep the start database's extraction under
+# the update's rules, read over the placement estimate.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+report_timing_summary "patched, [dict size $added] cells added" $timing_report
+
+# REPAIR
+# Slew, setup and hold under the update. The kit's hold buffers serve hold
+# repair alone.
+repair_design -max_utilization $repair_max_utilization -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization {*}$repair_timing_options
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
+  -max_utilization $repair_max_utilization {*}$repair_timing_options
+
+set changed $added
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+legalize_only $changed
+report_timing_summary "repaired and legalized, [dict size $changed] cells added or changed" $timing_report
+
+# TOUCHED NETS
+# The patch stage lists the nets whose pins it changed. Repair adds the nets
+# of every cell it added or resized and every net whose pins it changed.
+set touched [dict create]
+foreach name $patched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set channel [open $reports/promote_changes.rpt w]
+puts $channel "cells added or changed: [dict size $changed]"
+puts $channel "nets routed again: [dict size $touched]"
+close $channel
+
+# INCREMENTAL GLOBAL ROUTE
+# The detailed route runs in a session of its own (flow/incremental_route.tcl).
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+write_stage $::env(OUTPUT)
