@@ -2,10 +2,11 @@ const
   ENTRY_COUNT: 2;
   LINE_COUNT: 3;
   PREFETCH_ONLY_LINE: 0;                 -- never demanded, only takes victims
-  CREDIT_COUNT: 2;
+  CREDIT_COUNT: 3;                       -- one more than two entries can hold
   STAGE_DEPTH: 2;
   NO_LINE: LINE_COUNT;                   -- idle lane, response or invalidation
   NO_FILL: 2 * ENTRY_COUNT;
+  WAIT_LIMIT: 2 * CREDIT_COUNT;          -- fill beats in flight
 
 type
   entry_t: 0 .. ENTRY_COUNT - 1;
@@ -16,6 +17,7 @@ type
   beat_t: 0 .. 1;
   version_t: 0 .. 1;                     -- 1 is newer than 0
   credit_t: 0 .. CREDIT_COUNT;
+  wait_t: 0 .. WAIT_LIMIT + 1;
 
   data_t: record
     line: line_t;
@@ -71,12 +73,18 @@ var
   held_entry: entry_t;
   held_line: line_t;
   credits: credit_t;
+  promote_hold: boolean;
+  promote_wait: wait_t;                  -- promote reads lost to fill writes
   sram_read: promote_beat_t;             -- promote read of the last cycle
   stage: array[0 .. STAGE_DEPTH - 1] of promote_beat_t;
   stage_count: 0 .. STAGE_DEPTH;
 
   l2: array[entry_t] of l2_request_t;
   credit_due: boolean;                   -- l2_credit in the input register
+  stream: boolean;                       -- other entries keep the L2 busy
+  other_new: boolean;                    -- other line requested last cycle
+  other_waiting: credit_t;               -- other lines the L2 holds
+  other_half: boolean;                   -- beat 0 of one of them sent
   memory: array[line_t] of version_t;
   l1_inval: line_t;                      -- invalidation still on its way to the L1
 
@@ -151,6 +159,11 @@ function fill_allowed(fill: fill_choice_t): boolean;
 begin
   return fill = NO_FILL
        | (l2[fill / 2].state = L2_SENDING & !l2[fill / 2].sent[fill % 2]);
+end;
+
+function promote_due(): boolean;
+begin
+  return exists e: entry_t do promoting(e) end;
 end;
 
 function l2_busy(): 0 .. ENTRY_COUNT;
@@ -319,6 +332,7 @@ begin
   end;
 end;
 
+ruleset streaming: boolean do
 startstate "reset"
 begin
   for e: entry_t do
@@ -333,10 +347,16 @@ begin
   undefine held_entry;
   undefine held_line;
   credits := CREDIT_COUNT;
+  promote_hold := false;
+  promote_wait := 0;
   undefine sram_read;
   undefine stage;
   stage_count := 0;
   credit_due := false;
+  stream := streaming;
+  other_new := false;
+  other_waiting := 0;
+  other_half := false;
 
   for x: line_t do
     memory[x] := 0;
@@ -349,6 +369,7 @@ begin
   undefine l1_inval;
   undefine promote_open;
 end;
+end;
 
 -- CORE CLOCK
 -- One rule is one cycle. Its parameters are what the input registers hold in
@@ -356,6 +377,13 @@ end;
 -- Every decision reads the state as the cycle starts, and the writes follow.
 -- Both lanes compare alike, so lane 0 takes the lower line. The L2 returns
 -- each credit at the earliest, a cycle after the last fill beat.
+--
+-- With stream set, the entries above the two modelled ones hold lines that
+-- are never demanded or stored to, and one of them is pending whenever a
+-- credit is free. They are requested after the modelled entries, and the L2
+-- sends their beats line by line in every cycle that it sends no other beat.
+-- Three credits then keep a fill write in every cycle, which two entries
+-- alone cannot do. Stores are left out of that half to keep it small.
 ruleset lanes: lanes_t do
 ruleset response: line_choice_t do
 ruleset fill: fill_choice_t do
@@ -366,7 +394,7 @@ ruleset ready: boolean do
     & fill_allowed(fill)
     & response_allowed(response)
     & lanes_allowed(lanes)
-    & (inval = NO_LINE | store_allowed())
+    & (inval = NO_LINE | !stream & store_allowed())
   ==>
   var lane0: line_choice_t;
       lane1: line_choice_t;
@@ -378,6 +406,12 @@ ruleset ready: boolean do
       request: boolean;
       request_entry: entry_t;
       request_line: line_t;
+      other_request: boolean;
+      other_fill: boolean;
+      fill_write: boolean;
+      due: boolean;
+      hold: boolean;
+      blocked: boolean;
       fill_entry: entry_t;
       fill_beat: beat_t;
       read: boolean;
@@ -388,12 +422,18 @@ ruleset ready: boolean do
   begin
     lane0 := lane_line(lanes, 0);
     lane1 := lane_line(lanes, 1);
+    due := promote_due();
+    other_fill := fill = NO_FILL & other_waiting > 0;
 
     -- L2 TAKES LAST CYCLE'S REQUEST
     for e: entry_t do
       if l2[e].state = L2_REQUESTED then
         l2[e].state := L2_SENDING;
       end;
+    end;
+    if other_new then
+      other_waiting := other_waiting + 1;
+      other_new := false;
     end;
 
     -- L1 LOOKUPS AND STORE
@@ -455,7 +495,8 @@ ruleset ready: boolean do
 
     -- L2 REQUEST
     request := false;
-    if credits > 0 then
+    other_request := false;
+    if credits > 0 & !promote_hold then
       for e: entry_t do
         if !request & buffer[e].state = B_PENDING & !buffer[e].requested then
           request := true;
@@ -463,6 +504,7 @@ ruleset ready: boolean do
           request_line := tag_line(e);
         end;
       end;
+      other_request := stream & !request;
     end;
 
     -- INVALIDATION
@@ -484,6 +526,9 @@ ruleset ready: boolean do
     end;
 
     -- FILL BEAT
+    -- A beat for a dropping entry is not written, so it leaves the SRAM to a
+    -- promote read.
+    fill_write := other_fill;
     if fill != NO_FILL then
       fill_entry := fill / 2;
       fill_beat := fill % 2;
@@ -493,12 +538,12 @@ ruleset ready: boolean do
       if buffer[fill_entry].arrived[fill_beat] then
         error "fill beat twice";
       end;
+      fill_write := !buffer[fill_entry].drop;
     end;
 
     -- PROMOTE READ, AFTER FILL WRITES
     read := false;
-    if fill = NO_FILL
-       & stage_count + (isundefined(sram_read.entry) ? 0 : 1) < STAGE_DEPTH then
+    if stage_count + (isundefined(sram_read.entry) ? 0 : 1) < STAGE_DEPTH then
       for e: entry_t do
         if !read & promoting(e) & buffer[e].reads = 1 then
           read := true;
@@ -511,6 +556,10 @@ ruleset ready: boolean do
           read_entry := e;
         end;
       end;
+    end;
+    blocked := read & fill_write;
+    if fill_write then
+      read := false;
     end;
 
     -- OUTPUT STAGE AND L1 FILL PORT
@@ -538,6 +587,10 @@ ruleset ready: boolean do
       sram_read.line := buffer[read_entry].line;
       sram_read.data := buffer[read_entry].data[buffer[read_entry].reads];
     end;
+
+    -- The hold flop follows the entries as the cycle starts, so a request can
+    -- still be picked in the first cycle that an entry is due.
+    hold := exists e: entry_t do promoting(e) & !(done & done_entry = e) end;
 
     -- ENTRY UPDATE
     for e: entry_t do
@@ -617,13 +670,34 @@ ruleset ready: boolean do
       end;
       credits := credits - 1;
     end;
+    if other_fill then
+      other_half := !other_half;
+      if !other_half then
+        other_waiting := other_waiting - 1;
+      end;
+    end;
+    if other_request then
+      other_new := true;
+      credits := credits - 1;
+    end;
     if credit_due then
       if credits = CREDIT_COUNT then
         error "credit above its maximum";
       end;
       credits := credits + 1;
     end;
-    credit_due := fill != NO_FILL & l2[fill_entry].state = L2_IDLE;
+    credit_due := fill != NO_FILL & l2[fill_entry].state = L2_IDLE
+                | other_fill & !other_half;
+
+    -- PROMOTE HOLD AND WAIT
+    promote_hold := hold;
+    if blocked then
+      if promote_wait <= WAIT_LIMIT then
+        promote_wait := promote_wait + 1;
+      end;
+    elsif read | !due then
+      promote_wait := 0;
+    end;
 
     -- LATE TAG WRITE
     if held & buffer[held_entry].state != B_FREE then
@@ -695,7 +769,8 @@ invariant "one outstanding L2 request per line"
   end end;
 
 invariant "credits conserved"
-  credits + (credit_due ? 1 : 0) + l2_busy() = CREDIT_COUNT;
+  credits + (credit_due ? 1 : 0) + l2_busy() + other_waiting + (other_new ? 1 : 0)
+    = CREDIT_COUNT;
 
 invariant "line not in the L1 and the buffer at once"
   forall e: entry_t do
@@ -712,6 +787,12 @@ invariant "L1 line not older than an invalidation it has seen"
   end;
 
 -- ORDER AND DEADLOCK
+-- Liveness here asks only that a good state stays reachable, and some choice
+-- of the L2 and the L1 always opens a gap in the fills. A promote held off by
+-- fills is therefore caught by the count of reads that a fill write took.
+invariant "promote read not held off by more than the beats in flight"
+  promote_wait <= WAIT_LIMIT;
+
 liveness "every reported hit promoted"
   forall x: line_t do
     l1[x].state != L1_WAIT_PROMOTE & l1[x].state != L1_PROMOTING

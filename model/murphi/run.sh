@@ -54,6 +54,11 @@ case $fault in
     old='        if buffer[e].hit | hit_now[e] then'
     new='        if buffer[e].hit then'
     ;;
+  no-promote-hold)
+    models=buffer_pipeline
+    old='    if credits > 0 & !promote_hold then'
+    new='    if credits > 0 then'
+    ;;
   *)
     echo "model: unknown fault $fault" >&2
     exit 2
