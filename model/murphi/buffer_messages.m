@@ -239,6 +239,11 @@ begin
   return count;
 end;
 
+function promote_due(): boolean;
+begin
+  return exists e: entry_t do buffer[e].state = B_FILLED & buffer[e].hit end;
+end;
+
 function victim(e: entry_t): boolean;
 begin
   if buffer[e].state = B_FREE then
@@ -394,9 +399,12 @@ ruleset x: line_t do
 end;
 
 -- L2 REQUEST, FILL AND CREDIT
+-- The hold flop lets a request through in the first cycle that an entry is
+-- due. Here that request is the one taken just before the fill or the demand
+-- compare that makes the entry due.
 ruleset e: entry_t do
   rule "L2 request"
-    buffer[e].state = B_PENDING & !buffer[e].requested & credits > 0
+    buffer[e].state = B_PENDING & !buffer[e].requested & credits > 0 & !promote_due()
   ==>
   begin
     if l2[e].state != L2_IDLE then
