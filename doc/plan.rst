@@ -157,7 +157,7 @@ Throughput
 Protocol models
 ---------------
 
-The buffer's line protocol is model-checked in Murphi by ``make model`` (rumur, outside CI), before and beside the RTL. Both models check ownership (no line held twice, no line both in the L1 and demand-visible in the buffer, one outstanding request per line), data (a line version that stores advance), order (every reported hit promoted once, beat 0 first) and deadlock (liveness of hits, pending entries and queue entries). Core reset is left out of both.
+The buffer's line protocol is model-checked in Murphi by ``make model`` (rumur, outside CI), before and beside the RTL. Both models check ownership (no line held twice, no line both in the L1 and demand-visible in the buffer, one outstanding request per line), data (a line version that stores advance), order (every reported hit promoted once, beat 0 first) and deadlock (liveness of hits, pending entries and queue entries). The pipeline model also checks that fill writes take at most as many promote reads as there are fill beats in flight. Core reset is left out of both.
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +166,41 @@ The buffer's line protocol is model-checked in Murphi by ``make model`` (rumur, 
      - contains
      - leaves out
    * - ``buffer_messages``
-     - two queue entries and the walker, producers on lines 0, 1 and 1, 2 (line 1 shared), the L1 per line with its promote-to-tag delay, the allocation check, two buffer entries with every flag, two credits with late returns, fill beats in any order, invalidations and promotes
-     - demands of line 0, the L1's own fill latency (an MSHR answers like a valid line), more than one store at a time, two-lane lookups, the output stage and SRAM priority
+     - two queue entries and the walker, producers on lines 0, 1 and 1, 2 (line 1 shared), the L1 per line with its promote-to-tag delay, the allocation check, two buffer entries with every flag, two credits with late returns, fill beats in any order, invalidations and promotes, no L2 request while a promote is due
+     - demands of line 0, the L1's own fill latency (an MSHR answers like a valid line), more than one store at a time, two-lane lookups, the output stage and SRAM priority, the cycle in which the hold flop still lets a request through
    * - ``buffer_pipeline``
-     - one cycle per rule: the shared port, allocation check, victim choice and mask, the allocation bypass, the late tag write through the holding register, two demand lanes, the same-cycle demand and invalidation, request select and credits, fill priority over promote reads, the two-entry output stage
-     - the queue beyond the miss answer, the probe port and the report flops; credits return one cycle after the last beat; line 0 is never demanded, and stores come one at a time
+     - one cycle per rule: the shared port, allocation check, victim choice and mask, the allocation bypass, the late tag write through the holding register, two demand lanes, the same-cycle demand and invalidation, request select and credits, fill priority over promote reads (a dropped beat writes nothing and leaves the SRAM to a read), the two-entry output stage, the promote hold flop, and a second start state in which the other entries of the buffer keep a line pending and the L2 sends their beats whenever it sends no beat of the two modelled entries
+     - the queue beyond the miss answer, the probe port and the report flops, credits returned earlier than a cycle after the last beat, L2_LIMIT (three credits stand for it), demands of the other entries' lines and stores while they run, demands of line 0, more than one store at a time
 
-The pipeline model found case P1 of the design review (an invalidation in the cycle that the entry's request is picked), which the plan now settles. The message model assumes the L1 rule P2 rather than checking it. A fault option of the runner puts each fixed rule back in its broken form (``make model MODEL_FAULT=request-race``, ``no-victim-mask``, ``no-allocation-bypass``, ``install-window``, ``inval-drops-hit``, ``demand-after-inval``), and each is found. The message model reached 2,106,814 states in about two minutes and the pipeline model 66,664 in about one, on two threads. With the late tag write the pipeline model reaches the same 66,664 states, since the holding register only renames where the new line is kept for one cycle.
+We model the SRAM port with a count of promote reads that a fill write took since the last read. Rumur's liveness asks only that a state where the property holds stays reachable, and some choice of the L1 or the L2 always opens a gap in the fills, so a promote starved by fills never fails a liveness property. The count must stay at or below 6, which is the most fill beats that three credits leave in flight once the hold flop is set. The bound is tight: the model reaches 6, and a run with a bound of 5 fails.
+
+The earlier pipeline model, with two entries and two credits, could not show the weakness of release 1.0. While one entry waits for its promote, only the other entry fills, and its round trip (allocation, pick, request at the L2) leaves three cycles without a fill write after every two beats. Two credits returned a cycle after the last beat carry at most four beats in five cycles even with more entries. The second start state adds the buffer's other entries and a third credit, which gives a beat in every cycle.
+
+With ``make model MODEL_FAULT=no-promote-hold`` the pick ignores the hold flop, as in release 1.0, and the count passes 6 after 12 cycles. In the trace (cycles of the model, whose inputs are the ports of the cycle before):
+
+- Cycle 1: a miss answer for line 1 allocates entry 0, and a lookup of line 1 in the same cycle hits it through the allocation bypass. The first credit goes to another entry's line.
+- Cycles 2 and 3: entry 0 is requested, entry 1 is allocated for line 0 and requested, and the credits are all used.
+- Cycles 4 and 5: both beats of entry 0 are written. Entry 0 is due from cycle 6.
+- Cycles 6 and 7: both beats of entry 1 are written, and the read waits.
+- Cycles 8 to 12: the other entries' beats are written, one a cycle. Every credit returned is used two cycles later for a new line, and the credits and the L2 state at the end of cycle 12 equal those at the end of cycle 10, so the stream and the wait go on without end.
+
+With the hold flop no request is picked from cycle 7, and the reads of entry 0 start once the lines already requested have filled.
+
+The pipeline model found case P1 of the design review (an invalidation in the cycle that the entry's request is picked), which the plan now settles. The message model assumes the L1 rule P2 rather than checking it. Its interleavings can put any request before the fill or hit that makes a promote due, so the hold there removes transitions but no states, and the model shows only that the hold adds no deadlock. A fault option of the runner puts each fixed rule back in its broken form, and each is found:
+
+============================ ================= ==============================================
+fault (``MODEL_FAULT=``)     model             found as
+============================ ================= ==============================================
+``request-race``             pipeline          fill beat for an entry that waits for none
+``no-victim-mask``           pipeline          promote with no reported hit
+``no-allocation-bypass``     pipeline          line in the L1 and the buffer at once
+``demand-after-inval``       pipeline          reported hit never promoted (liveness)
+``no-promote-hold``          pipeline          promote read held off by more than 6 beats
+``install-window``           message           line in the L1 and the buffer at once
+``inval-drops-hit``          message           reported hit never promoted (liveness)
+============================ ================= ==============================================
+
+On two threads the message model reaches 2,106,814 states in 81 s and the pipeline model 99,937 states in 62 s, of which 67,820 are without the other entries. Neither model checks the promote bound in cycles (18 + 5k) or the 16 beats behind it, which need eight credits.
 
 Clocks and resets
 -----------------
