@@ -152,9 +152,11 @@ proc standalone_sdc {path {references {}}} {
 
 set sdc_dir [file dirname $::env(SDC_FILE)]
 set sdc_modes {}
+set sdc_files {}
 foreach sdc [lsort [glob $sdc_dir/${design}_*.sdc]] {
   set mode [string range [file rootname [file tail $sdc]] [string length ${design}_] end]
   dict set sdc_modes $mode [lindex [standalone_sdc $sdc] 0]
+  dict set sdc_files $mode $sdc
 }
 
 # ONE CORNER A SESSION
@@ -164,26 +166,39 @@ read_corner_views $corner
 read_db $final.odb
 read_spef $final.spef
 
+# MEAN CLOCK ARRIVAL
+# Every mode has means of its own (core_clk's at SS is 422.6 ps in func and
+# 403.2 ps in shift), measured with the block's drivers and derates. The
+# other modes are read first without the clock tree flag, so that their port
+# delays take no reference pin, which OpenSTA could not replace afterwards.
+# Their case analysis on the ports is taken off again before the model's own
+# SDC is read.
+proc measure_means {mode} {
+  set_propagated_clock [all_clocks]
+  foreach item [dict get $::sdc_modes $mode] {
+    lassign $item kind clock
+    if {$kind eq "mean" && ![dict exists $::means $mode $clock]} {
+      dict set ::means $mode $clock [format %.1f [mean_clock_arrival $clock]]
+    }
+  }
+}
+
+set model_mode [string range [file rootname [file tail $::env(SDC_FILE)]] [string length ${design}_] end]
+set means {}
+dict for {mode sdc} $sdc_files {
+  if {$mode ne $model_mode} {
+    read_sdc $sdc
+    measure_means $mode
+    unset_case_analysis [all_inputs]
+  }
+}
+
 # The timing model is of functional mode. The SDC's driving cell would be
 # counted into every arc, the clock port's too, so the ports are driven
 # ideally here and the top level adds its own drivers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# MEAN CLOCK ARRIVAL
-# Measured with the block's drivers and derates, before the ports go ideal.
-# The shift SDC takes the functional figures, because neither mode's case
-# analysis reaches a clock arc.
-set means {}
-dict for {mode items} $sdc_modes {
-  foreach item $items {
-    lassign $item kind clock
-    if {$kind eq "mean" && ![dict exists $means $clock]} {
-      dict set means $clock [format %.1f [mean_clock_arrival $clock]]
-    }
-  }
-}
+measure_means $model_mode
 
 set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
@@ -195,7 +210,7 @@ dict for {mode items} $sdc_modes {
   foreach item $items {
     lassign $item kind value
     if {$kind eq "mean"} {
-      set value "set ${value}_mean [dict get $means $value]"
+      set value "set ${value}_mean [dict get $means $mode $value]"
     } elseif {$value eq "" && $previous eq ""} {
       continue
     }
