@@ -88,7 +88,7 @@ $(ECO_BUILD)/eco_final.gds: $(ECO_BUILD)/eco_final.odb flow/stream.py
 # HAND-OFF VIEWS OF THE ECO
 eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/l1d_prefetch_$(corner).lib)
 
-$(ECO_VIEWS_DIR)/l1d_prefetch_%.lib: $(ECO_BUILD)/eco_final.gds flow/views.tcl flow/corners.tcl
+$(ECO_VIEWS_DIR)/l1d_prefetch_%.lib: $(ECO_BUILD)/eco_final.gds flow/views.tcl flow/corners.tcl $(FLOW_CONSTRAINTS)
 	@mkdir -p $(ECO_BUILD)/logs
 	@$(call flow_run,views_$*,FLOW_SETTINGS_EXTRA=flow/eco_settings.tcl FINAL=$(ECO_BUILD)/eco_final VIEWS_DIR=$(ECO_VIEWS_DIR) CORNER=$* SDC_FILE=$(FLOW_SDC) $(OPENROAD) -no_init -exit flow/views.tcl)
 

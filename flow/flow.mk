@@ -31,7 +31,7 @@ $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1;
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: floorplan place cts route route-repair final gds views ci-flow check-floorplan place-picture final-picture flow-force
+.PHONY: floorplan place cts route route-repair final gds views views-check views-bad ci-flow check-floorplan place-picture final-picture flow-force
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -196,7 +196,7 @@ VIEW_CORNERS = ss tt ff
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l1d_prefetch_$(corner).lib)
 
-$(VIEWS_DIR)/l1d_prefetch_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl flow/corners.tcl
+$(VIEWS_DIR)/l1d_prefetch_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl flow/corners.tcl $(FLOW_CONSTRAINTS)
 	@$(call flow_run,views_$*,FINAL=$(FLOW_BUILD)/6_final VIEWS_DIR=$(VIEWS_DIR) CORNER=$* SDC_FILE=$(FLOW_SDC) $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.py
@@ -210,3 +210,13 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 
 ci-flow: $(FLOW_BUILD)/3_3_dpl.odb
 	FLOW_BUILD=$(FLOW_BUILD) PLACED=$< $(OPENROAD) -python -exit scripts/check_floorplan.py
+
+# The views' SDCs give the same port slack as the block's own at every corner
+# and mode, less the reference register's distance from the mean.
+views-check: views
+	sh scripts/views_sdc_check.sh $(FLOW_BUILD)/6_final $(VIEWS_DIR) build/tests/views_sdc_check
+
+# FAIL-ONCE CASES
+# Constraints that the views can't take must stop the session.
+views-bad:
+	sh tests/cases/views_sdc_bad.sh build/tests/views_sdc_bad
