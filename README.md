@@ -86,7 +86,8 @@ It runs the bench through `signoff` (lock, design, bench and coverage; the goals
 | `make synth` | synthesis into `build/l1d_prefetch/1_synth.v`, with cells by unit and the SLVT share |
 | `make place` | floor plan, scan, grid, placement, stitching and repair at SS and FF, with timing reports |
 | `make cts`, `make route`, `make route-repair`, `make final`, `make gds` | clock tree, global and detailed route, slew and hold repair on the extracted routed wires with their nets routed again, setup by threshold swaps, fill and final views, GDS |
-| `make views` | timing models at SS, TT and FF (one corner a session), abstract LEF, netlist, SPEF, GDS and SDCs |
+| `make views` | timing models at SS, TT and FF (one corner a session), abstract LEF, netlist, SPEF, GDS and a standalone SDC for each mode and corner |
+| `make views-check`, `make views-bad` | the views' SDCs timed against the block's own at every corner and mode, and the constraints that must stop the views |
 | `make signoff` | rebuild to GDS, the whole `signoff run` and every own check, then the ECO and its sign-off (hours, outside CI) |
 | `make kit-update`, `make eco`, `make eco-report`, `make eco-signoff`, `make eco-views` | the late kit update written into `build/kit_update`, the ECO of the frozen routed database onto it, its own report and sign-off, and its hand-off views |
 | `make model` | the two Murphi models (about three minutes) |
