@@ -1,11 +1,29 @@
 #!/bin/sh
 # Usage: reset_check.sh [RTL_DIR]
+#        NETLIST=path/to/final.v [RESET_BUILD=dir] reset_check.sh
 set -eu
+KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+test -f "$KIT"
+
+# NETLIST MODE
+# The kit has Verilog models under RVT names only, so every cell of the netlist gets a run-time
+# copy under its own name. A cell without a model stops the check.
+if [ -n "${NETLIST:-}" ]; then
+  test -f "$NETLIST"
+  OUT=${RESET_BUILD:-build/reset_check_netlist/$(basename "$NETLIST" .v)}
+  mkdir -p $OUT
+  python3 scripts/cell_models.py "$NETLIST" sim $OUT/cell_models.v
+  iverilog -g2012 -o $OUT/reset_check.vvp -s reset_check_tb $OUT/cell_models.v \
+    sim/fakeram_256x64.sv sim/fakeram7_64x256.sv "$NETLIST" tb/reset_check_tb.sv
+  vvp -n $OUT/reset_check.vvp | tee $OUT/reset_check.log
+  grep -q "^RESET CHECK PASS" $OUT/reset_check.log
+  exit 0
+fi
+
+# RTL MODE
 RTL_DIR=${1:-rtl}
 OUT=build/reset_check
 mkdir -p $OUT
-KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-test -f "$KIT"
 
 # The kit has a Verilog model of the clock gate only under its RVT name, so a run-time copy is
 # renamed to the LVT cell that the RTL instantiates.
