@@ -1,6 +1,6 @@
 #!/bin/sh
 # Usage: reset_check.sh [RTL_DIR]
-#        NETLIST=path/to/final.v [RESET_BUILD=dir] reset_check.sh
+#        reset_check.sh --netlist NETLIST [OUT_DIR]
 set -eu
 KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 test -f "$KIT"
@@ -8,9 +8,10 @@ test -f "$KIT"
 # NETLIST MODE
 # The kit has Verilog models under RVT names only, so every cell of the netlist gets a run-time
 # copy under its own name. A cell without a model stops the check.
-if [ -n "${NETLIST:-}" ]; then
+if [ "${1:-}" = "--netlist" ]; then
+  NETLIST=$2
   test -f "$NETLIST"
-  OUT=${RESET_BUILD:-build/reset_check_netlist/$(basename "$NETLIST" .v)}
+  OUT=${3:-build/reset_check_netlist/$(basename "$NETLIST" .v)}
   mkdir -p $OUT
   python3 scripts/cell_models.py "$NETLIST" sim $OUT/cell_models.v
   iverilog -g2012 -o $OUT/reset_check.vvp -s reset_check_tb $OUT/cell_models.v \
