@@ -3,7 +3,7 @@ CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: ci test bench mutants model-test reset-check early signoff own-checks scan-shift port-clock utilization slvt-share
+.PHONY: ci test bench mutants model-test reset-check reset-check-netlist reset-check-bad early signoff own-checks scan-shift port-clock utilization slvt-share
 
 # CI
 # Everything that runs on each landing: the bench, coverage and mutants, the
@@ -26,6 +26,16 @@ model-test:
 
 reset-check:
 	sh scripts/reset_check.sh
+
+# The same check on the final netlist of a database, run by hand after its
+# flow: NETLIST=build/l1d_prefetch/6_final.v for the frozen block and
+# NETLIST=build/l1d_prefetch_eco/eco_final.v for the ECO.
+reset-check-netlist:
+	@test -n "$(NETLIST)" || { echo "reset-check-netlist needs NETLIST, the final netlist of a database"; exit 1; }
+	sh scripts/reset_check.sh --netlist $(NETLIST)
+
+reset-check-bad:
+	sh tests/cases/reset_check_bad.sh build/$(DESIGN)/6_final.v build/tests/reset_check_bad
 
 early: build/$(DESIGN)/3_3_dpl.odb
 	signoff run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
