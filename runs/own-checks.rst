@@ -12,6 +12,11 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - four-state reset check (``scripts/reset_check.sh``)
      - a copy of the RTL with the reset of the promote stage's ``head_valid`` removed
      - ``RESET CHECK FAIL: 300 of 300 cycles had an unknown control output``, non-zero exit
+   * - four-state reset check on a netlist (``scripts/reset_check.sh --netlist``)
+     - two copies of R16's final netlist made by ``tests/cases/reset_check_bad.sh``: the reset gate of ``head_valid`` replaced by an
+       inverter of the flop's own output, and one buffer renamed to its SRAM flavour, which has no Verilog model
+     - ``RESET CHECK FAIL: 300 of 300 cycles had an unknown control output``, and ``no simulation model for 1 cells:
+       BUFx2_ASAP7_75t_SRAM``, exit 1 both times
    * - SLVT share (``scripts/slvt_share.py``)
      - the synthesized netlist with every cell renamed to its SLVT twin
      - ``FAIL: SLVT share 100.00% is above 28%``, exit 1

@@ -37,7 +37,7 @@ The first run at `9b78c8b`, R15 with its ECO E7, gave the same figures, but its 
 | utilization of the L | 52% within one point at the floor plan | 52.4% at the floor plan, 57.0% routed | 57.0% routed | `scripts/utilization.py` |
 | SLVT share | at most 28% of cells | 17.23% | not measured | `scripts/slvt_share.py` |
 | scan chains | every flop, shift clean | 16 chains (15 of 641 flops, one of 60), no mismatch | - | `scripts/scan_shift.py` |
-| four-state reset | no control output unknown | pass | - | `scripts/reset_check.sh` |
+| four-state reset | no control output unknown | pass on the RTL and the final netlist (300 cycles) | pass on the final netlist (300 cycles) | `scripts/reset_check.sh` |
 | cells | about 50,000 | 51,379 logic cells (57,539 with buffers), cell area 10,021 um2 | 129 cells added, cell area 10,040 um2 | synthesis, sign-off |
 | signal layers | M1 to M7 | M2 to M7, supply pins on M7 | unchanged | floor plan check |
 | barred cells | none after the ECO | none in the frozen database | 0 | `scripts/eco_report.py` |
@@ -62,6 +62,7 @@ Open:
 - The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R16, recovered by E8).
 - The ECO's setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the ECO, both at or just above zero.
 - Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
+- The four-state reset check sees a missing reset only where the unknown survives idle inputs with both ready inputs high. On the netlists a tied-off reset of `head_valid` clears in the first cycle and passes (record "Reset check on netlists").
 - Mutant survivor 6 and the fail-once of design review case D1 are reached only by resets shorter than the interface allows (record "Mutants"). Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
 ## Tools
@@ -91,5 +92,6 @@ It runs the bench through `signoff` (lock, design, bench and coverage; the goals
 | `make kit-update`, `make eco`, `make eco-report`, `make eco-signoff`, `make eco-views` | the late kit update written into `build/kit_update`, the ECO of the frozen routed database onto it, its own report and sign-off, and its hand-off views |
 | `make model` | the two Murphi models (about three minutes) |
 | `make mutants` | the mutant check of the bench |
+| `make reset-check-netlist NETLIST=...` | the four-state reset check on a final netlist: `build/l1d_prefetch/6_final.v` for the frozen block, `build/l1d_prefetch_eco/eco_final.v` for the ECO |
 
 `build/` should be a link to a folder outside the checkout; every result rebuilds from committed files.
