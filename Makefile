@@ -3,7 +3,7 @@ CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: ci test bench mutants model-test reset-check reset-check-netlist reset-check-bad early signoff own-checks scan-shift port-clock utilization slvt-share
+.PHONY: ci test bench mutants model-test reset-check reset-check-final reset-check-bad early signoff own-checks scan-shift port-clock utilization slvt-share
 
 # CI
 # Everything that runs on each landing: the bench, coverage and mutants, the
@@ -25,14 +25,7 @@ model-test:
 	cd model && $(PYTHON) test_model.py
 
 reset-check:
-	sh scripts/reset_check.sh
-
-# The same check on the final netlist of a database, run by hand after its
-# flow: NETLIST=build/l1d_prefetch/6_final.v for the frozen block and
-# NETLIST=build/l1d_prefetch_eco/eco_final.v for the ECO.
-reset-check-netlist:
-	@test -n "$(NETLIST)" || { echo "reset-check-netlist needs NETLIST, the final netlist of a database"; exit 1; }
-	sh scripts/reset_check.sh --netlist $(NETLIST)
+	sh scripts/reset_check.sh $(OWN_RTL)
 
 reset-check-bad:
 	sh tests/cases/reset_check_bad.sh build/$(DESIGN)/6_final.v build/tests/reset_check_bad
@@ -52,31 +45,43 @@ signoff: gds
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory promote-signoff || status=1; \
 	exit $$status
 
-own-checks: gds
+# OWN CHECKS OF A DATABASE
+# The frozen block by default; each ECO calls them with its own database,
+# chain list and name. The starting utilization is measured on the frozen
+# floor plan, after scan replacement and before any repair, and the routed
+# figure of the database is reported beside it.
+OWN_NAME ?= frozen
+OWN_FINAL ?= $(FINAL)
+OWN_CHAINS ?= build/$(DESIGN)/scan_chains.txt
+OWN_RTL ?= rtl
+
+own-checks:
 	@status=0; \
-	for check in reset-check scan-shift utilization slvt-share port-clock; do \
-	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	for check in reset-check reset-check-final scan-shift utilization slvt-share port-clock; do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check ($(OWN_NAME))"; status=1; }; \
 	done; \
 	exit $$status
 
-scan-shift: $(FINAL).odb
-	NETLIST=$(FINAL).v CHAIN_FILE=build/$(DESIGN)/scan_chains.txt SCAN_BUILD=build/scan_shift \
+reset-check-final:
+	sh scripts/reset_check.sh --netlist $(OWN_FINAL).v build/reset_check_$(OWN_NAME)
+
+scan-shift:
+	NETLIST=$(OWN_FINAL).v CHAIN_FILE=$(OWN_CHAINS) SCAN_BUILD=build/scan_shift_$(OWN_NAME) \
 	  $(PYTHON) scripts/scan_shift.py
 
-# The starting utilization is measured on the floor plan, after scan
-# replacement and before any repair; the routed figure is reported beside it.
-utilization: $(FINAL).odb
+utilization:
 	openroad -python -exit scripts/utilization.py build/$(DESIGN)/2_floorplan.odb
-	openroad -python -exit scripts/utilization.py --report $(FINAL).odb
+	openroad -python -exit scripts/utilization.py --report $(OWN_FINAL).odb
 
-slvt-share: $(FINAL).odb
-	$(PYTHON) scripts/slvt_share.py $(FINAL).odb
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(OWN_FINAL).odb
 
-port-clock: $(FINAL).odb
-	ODB=$(FINAL).odb SPEF=$(FINAL).spef CORNER=ss openroad -no_init -exit scripts/port_clock.tcl
-	ODB=$(FINAL).odb SPEF=$(FINAL).spef CORNER=ff openroad -no_init -exit scripts/port_clock.tcl
+port-clock:
+	ODB=$(OWN_FINAL).odb SPEF=$(OWN_FINAL).spef CORNER=ss openroad -no_init -exit scripts/port_clock.tcl
+	ODB=$(OWN_FINAL).odb SPEF=$(OWN_FINAL).spef CORNER=ff openroad -no_init -exit scripts/port_clock.tcl
 
 include flow/synth.mk
 include flow/flow.mk

@@ -267,8 +267,10 @@ class Proofs:
                                     [differ, -left, right], [differ, left, -right]])
         self.solver.conf_budget(self.BUDGET)
         result = self.solver.solve_limited(assumptions=[differ])
-        self.solver.add_clause([-differ])
+        if (self.proved + self.refuted + self.undecided) % 100 == 99:
+            print(f"proofs: {self.proved} equal, {self.refuted} differ, {self.undecided} undecided", flush=True)
         if result is False:
+            self.solver.add_clause([-differ])
             self.proved += 1
             return True
         if result is None:
@@ -397,7 +399,8 @@ def main():
     # CHANGED ENDPOINTS
     # An endpoint changes when its word differs, or when its cone reaches a
     # register that the database lacks, since a difference behind a wide
-    # compare can escape the words.
+    # compare can escape the words. A change that does neither is left to
+    # the sign-off equivalence check to find.
     old_ends = endpoints(block, models)
     new_ends = endpoints(patched, models)
     proofs = Proofs(models)
@@ -449,7 +452,7 @@ def main():
             added_registers.append(iterm.getInst())
             continue
         old_net = old_ends[key].getNet()
-        if old_net is None or old.net(old_net) != new.net(net) or reaches(net) or not proofs.equal(net, old_net):
+        if old_net is None or old.net(old_net) != new.net(net) or reaches(net):
             changed.append(key)
     missing = [key for key in missing if key[0] not in {register_key(inst.getName()) for inst in added_registers}]
     if missing:

@@ -50,7 +50,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=promote_bound",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backpressure",

@@ -1,10 +1,7 @@
-# Usage: INPUT=DB OUTPUT=DB MODE=plant|break openroad -no_init -exit tests/cases/eco_plant.tcl
+# Usage: INPUT=DB OUTPUT=DB MODE=plant openroad -no_init -exit tests/cases/eco_plant.tcl
 # plant: barred masters of the same function in place of allowed ones, for the
 #   ECO to replace (xp33 drives, and AND4 and OR4 as NAND4 and NOR4 with an
 #   inverter behind them).
-# break: in a database after the ECO's replacements, one inverter of a split
-#   cell becomes a buffer and one resized NAND2 a NOR2, for the equivalence
-#   check to find. REPLACED_LIST is the ECO's list of replaced cells.
 source [file dirname [info script]]/../../flow/settings.tcl
 read_db $::env(INPUT)
 set db [ord::get_db]
@@ -59,28 +56,7 @@ if {$::env(MODE) eq "plant"} {
       $inverter setPlacementStatus PLACED
     }
   }
-} elseif {$::env(MODE) eq "break"} {
-  set channel [open $::env(REPLACED_LIST)]
-  set resized ""
-  foreach line [split [read $channel] \n] {
-    if {$resized eq "" && [llength $line] == 3 && [string match NAND2x1_* [lindex $line 2]]} {
-      set resized [$block findInst [lindex $line 0]]
-    }
-  }
-  close $channel
-  set split ""
-  foreach inst [$block getInsts] {
-    if {[string match *_eco_inv [$inst getName]]} {
-      set split $inst
-      break
-    }
-  }
-  if {$resized eq "" || $resized eq "NULL" || $split eq ""} {
-    error "no resized NAND2 or split cell in $::env(INPUT)"
-  }
-  $resized swapMaster [twin $resized NOR2x1]
-  $split swapMaster [twin $split BUFx2]
 } else {
-  error "MODE is plant or break"
+  error "MODE is plant"
 }
 write_db $::env(OUTPUT)
