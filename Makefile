@@ -3,15 +3,16 @@ CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: ci test bench mutants model-test reset-check reset-check-final reset-check-bad early signoff own-checks scan-shift port-clock utilization slvt-share
+.PHONY: ci test bench mutants promote-test model-test reset-check reset-check-final reset-check-bad early signoff own-checks scan-shift port-clock utilization slvt-share
 
 # CI
-# Everything that runs on each landing: the bench, coverage and mutants, the
+# Everything that runs on each landing: the bench, coverage and mutants of the
+# frozen RTL and of the promote ECO's patched RTL, the
 # reference model's tests, the four-state reset check, synthesis, the floor plan
 # through legalized placement, the floor plan check and the early sign-off of the
 # placed database. The goals, among them the die area, are judged by the whole
 # sign-off run, since no layout figure exists at this point.
-ci: test mutants ci-flow early
+ci: test mutants promote-test ci-flow early
 
 test: bench model-test reset-check
 
@@ -20,6 +21,10 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# The promote ECO's patched RTL and bench, with its coverage and mutants.
+promote-test: promote-src
+	signoff run $(PROMOTE_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/promote_test
 
 model-test:
 	cd model && $(PYTHON) test_model.py

@@ -149,9 +149,9 @@ V2   The buffer SRAM's ``rd_out`` pins span only 12.3 um, so the    Not taken. T
      pins lie within the 25 um corner zone.                           the heavier adjustments rose from 69 to 665; spreading the registers
                                                                       over the SRAM's height gave 1,130. The SRAM stays mirrored with the
                                                                       pins over its span, and the jogs stay. (minor)
-V3   Cells fill 37% of the free area on average, so blocking half the Three rows in every four are blocked round the corner, a 25% cap.        floor plan check (corner density cap)
-     rows round the inner corner caps it above the average and keeps
-     nothing free for through routes.
+V3   Cells fill 37% of the free area on average, so blocking half     Three rows in every four are blocked round the corner, a 25% cap.        floor plan check (corner density cap)
+     the rows round the inner corner caps it above the average and
+     keeps nothing free for through routes.
 V4   Macro origins given in the plan (y 92.1 um) are off the M4 track The flow snaps each macro so that its pin centres fall on M4 tracks; the floor plan check (macros legal)
      grid, which would put every SRAM pin 0.036 um off its track.     plan now gives the snapped origins. (minor)
 V5   The AHB pins (y 145 to 175 um) and the registers, which the      The registers are placed by the placer beside the AHB pins (y 147 to     placed database
@@ -172,6 +172,32 @@ C1   One ``lookup_line`` register drove 32 compare inputs spread over Four copie
      fan-out driving 67.8 fF. (serious)                               registers. 387 flops more.
 C2   ``miss_line`` stays one register in the queue and now feeds four None yet. No failing path is shown until a placed run of the copies.     ``signoff`` slack of the routed run
      port selects, both bypass compares and the held line. (minor)
+==== ================================================================ ======================================================================== ==========================================
+
+Promote hold and request order
+------------------------------
+
+The promote hold (interface specification, "A fill against a promote at the buffer SRAM") changes the architecture, so the changed sections of the plan and the interface specification were reviewed from them and the requirements alone. The review worked fills in every cycle with one and with several promotes waiting, credits at zero and returning, invalidations of the promoted line, of a dropping line and of another line during the wait, a core reset during the wait, L2_LIMIT below 8 with a THROTTLE write, and demand hits from three cycles before to one cycle after a line's last fill beat. The bound's arithmetic was recomputed and holds. The pipeline model gave the first row, with the 1.0 rule and an L2 that fills whenever it has a beat.
+
+==== ================================================================ ======================================================================== ==========================================
+id   failing case                                                     fix                                                                      covered by
+==== ================================================================ ======================================================================== ==========================================
+H1   Release 1.0: an L2 that sends a beat in every cycle takes every  A flop set while any entry is due stops new picks, so only the 16 beats  pipeline model (fault ``no-promote-hold``
+     SRAM cycle while the block keeps requesting, and a promote waits of at most 8 outstanding lines can still win. The first beat is offered  fails); bench
+     without bound. The pipeline model shows it in 12 cycles, then a  by max(h + 18, f + 21) + 5k. (serious)                                   ``test=latency,then=promote_bound``
+     2-cycle loop.
+H2   The request select took the lowest pending entry, so with        Requests go in turn from the entry after the last one sent, so a pending bench reference model (predicts every L2
+     L2_LIMIT at 1, or an L2 round trip over 8 cycles, entry 31 can   entry is sent after at most 31 others. (serious, in release 1.0 as well) request in every run); the case itself is
+     wait for its request for as long as lower entries are allocated                                                                           not a bench test yet
+     again, and a demand hit on it is never promoted.
+H3   The bound was split into 18 + 5k after the hit or 21 + 5k after  Stated as max(h + 18, f + 21) + 5k, with k counted from the cycle the    bench ``test=latency,then=promote_bound``
+     the last fill beat. A lookup 1 to 3 cycles before the last beat  entry is due. (minor)                                                    (lookups from 4 cycles before to 2 after
+     is answered after it and offered 19 to 21 cycles after its hit.                                                                           the last beat, both lanes)
+H4   The interface forbade a pick in every cycle that an entry is     Stated at the ports: ``l2_req_valid`` can still be high in cycle n + 3   bench ``test=latency,then=promote_bound``
+     due, but the hold flop lets one through in the first due cycle,  and is low from n + 4 until the promotes are done. (minor)               (request check at the L2 port)
+     and the bound relies on it.
+H5   The 16 beats rest on ``outstanding_count`` falling only in the   The plan states when the count falls. (minor)                            pipeline model (bound of 6 lost reads on 3
+     cycle of a line's last write, which was not written down.                                                                                 credits)
 ==== ================================================================ ======================================================================== ==========================================
 
 Not taken

@@ -35,7 +35,7 @@ $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/eco_frozen_update.spef $(ECO_BUILD)/eco
   $(ECO_VIEWS_DIR)/%: private FLOW_LOGS = $(ECO_BUILD)/logs
 
 $(ECO_BUILD)/eco_repair.odb: $(ECO_START) $(FLOW_BUILD)/5_2_drt.odb $(KIT_UPDATE)/kit_update.rpt \
-    $(ECO_BUILD)/eco_frozen_update.spef flow/eco.tcl flow/eco_settings.tcl flow/timing.tcl $(FLOW_CONSTRAINTS)
+    $(ECO_BUILD)/eco_frozen_update.spef flow/eco.tcl flow/eco_procs.tcl flow/eco_settings.tcl flow/timing.tcl $(FLOW_CONSTRAINTS)
 	@mkdir -p $(ECO_REPORTS) $(ECO_BUILD)/logs
 	@$(call flow_run,eco_repair,$(ECO_ENV) INPUT=$(ECO_START) SPEF=$(ECO_BUILD)/eco_frozen_update.spef OUTPUT=$@ \
 	  REPLACED=$(ECO_BUILD)/eco_replace.odb $(OPENROAD) -no_init -exit flow/eco.tcl)

@@ -10,7 +10,7 @@ PROMOTE_ENV = FLOW_SETTINGS_EXTRA=flow/eco_settings.tcl SDC_FILE=$(FLOW_SDC) REP
 PROMOTE_CONFIG = signoff/$(DESIGN)_promote.toml
 PROMOTE_VIEWS_DIR = $(PROMOTE_BUILD)/views
 
-.PHONY: promote-src promote-synth promote
+.PHONY: promote-src promote-synth promote promote-views promote-report promote-own-checks promote-signoff
 
 promote-src: $(PROMOTE_SRC)/patched
 
@@ -59,7 +59,7 @@ $(PROMOTE_BUILD)/promote_patch.odb: $(PROMOTE_BUILD)/promote_patch.inputs
 # The new cells are legalized with every other cell locked, slew, setup and
 # hold repaired under the update, and the touched nets routed again.
 $(PROMOTE_BUILD)/promote_repair.odb: $(PROMOTE_BUILD)/promote_patch.odb $(KIT_UPDATE)/kit_update.rpt \
-    flow/promote_eco.tcl flow/eco_settings.tcl flow/timing.tcl $(FLOW_CONSTRAINTS)
+    flow/promote_eco.tcl flow/eco_procs.tcl flow/eco_settings.tcl flow/timing.tcl $(FLOW_CONSTRAINTS)
 	@$(call flow_run,promote_repair,$(PROMOTE_ENV) INPUT=$< SPEF=$(PROMOTE_BUILD)/promote_kept.spef \
 	  ADDED=$(PROMOTE_REPORTS)/promote_added.txt TOUCHED=$(PROMOTE_REPORTS)/promote_touched.txt OUTPUT=$@ \
 	  $(OPENROAD) -no_init -exit flow/promote_eco.tcl)
@@ -100,3 +100,31 @@ $(PROMOTE_BUILD)/promote_final.gds: $(PROMOTE_BUILD)/promote_final.odb flow/stre
 	mv $(PROMOTE_BUILD)/promote_final.part.gds $@
 
 promote: $(PROMOTE_BUILD)/promote_final.gds
+
+# HAND-OFF VIEWS OF THE PROMOTE ECO
+promote-views: $(foreach corner,$(VIEW_CORNERS),$(PROMOTE_VIEWS_DIR)/l1d_prefetch_$(corner).lib)
+
+$(PROMOTE_VIEWS_DIR)/l1d_prefetch_%.lib: $(PROMOTE_BUILD)/promote_final.gds flow/views.tcl flow/corners.tcl $(FLOW_CONSTRAINTS)
+	@mkdir -p $(PROMOTE_BUILD)/logs
+	@$(call flow_run,views_$*,FLOW_SETTINGS_EXTRA=flow/eco_settings.tcl FINAL=$(PROMOTE_BUILD)/promote_final \
+	  VIEWS_DIR=$(PROMOTE_VIEWS_DIR) CORNER=$* SDC_FILE=$(FLOW_SDC) $(OPENROAD) -no_init -exit flow/views.tcl)
+
+# REPORT, OWN CHECKS AND SIGN-OFF
+# The report compares the promote ECO with its start, the kit-update ECO's
+# final database, both under the update's RC.
+promote-report: $(PROMOTE_BUILD)/promote_final.odb
+	$(OPENROAD) -python -exit scripts/eco_report.py --start-name "start" --frozen $(PROMOTE_START) \
+	  --frozen-update-spef $(ECO_BUILD)/eco_final.spef --eco $< --eco-spef $(PROMOTE_BUILD)/promote_final.spef \
+	  --dont-use $(KIT_UPDATE)/dont_use.txt --changes $(PROMOTE_REPORTS)/promote_changes.rpt \
+	  --logs $(PROMOTE_BUILD)/logs/report
+
+promote-own-checks: $(PROMOTE_BUILD)/promote_final.gds
+	@$(MAKE) --no-print-directory own-checks OWN_NAME=promote OWN_FINAL=$(PROMOTE_BUILD)/promote_final \
+	  OWN_CHAINS=$(PROMOTE_BUILD)/scan_chains.txt OWN_RTL=$(PROMOTE_SRC)/rtl
+
+promote-signoff: $(PROMOTE_BUILD)/promote_final.gds
+	@status=0; \
+	signoff run $(PROMOTE_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory promote-report || { echo "OWN CHECK FAILED: promote-report"; status=1; }; \
+	$(MAKE) --no-print-directory promote-own-checks || status=1; \
+	exit $$status

@@ -8,29 +8,7 @@ set reports $::env(REPORT_DIR)
 set timing_report $reports/promote_timing.rpt
 file delete $timing_report
 
-proc read_list {path} {
-  if {![file readable $path]} {
-    utl::error FLW 61 "cannot read $path"
-  }
-  set channel [open $path]
-  set names [split [string trim [read $channel]] \n]
-  close $channel
-  if {[llength $names] == 0} {
-    utl::error FLW 61 "$path is empty"
-  }
-  return $names
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source [file dirname [info script]]/eco_procs.tcl
 
 # SESSION
 read_design_after_tree
@@ -101,10 +79,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set connections [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set connections [$net getName] [net_pins $net]
-  }
+foreach net [signal_nets $block] {
+  dict set connections [$net getName] [net_pins $net]
 }
 
 # TIMING UNDER THE UPDATE
@@ -153,10 +129,7 @@ dict for {name inst} $changed {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
+foreach net [signal_nets $block] {
   set name [$net getName]
   if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
     dict set touched $name $net

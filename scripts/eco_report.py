@@ -104,13 +104,15 @@ def timing(odb_path, spef, mode, corner, log_dir):
 def main():
     parser = argparse.ArgumentParser(description="What the ECO changed, against the frozen database.")
     parser.add_argument("--frozen", required=True, help="frozen routed database")
-    parser.add_argument("--frozen-spef", required=True, help="its parasitics with the kit's rules")
+    parser.add_argument("--frozen-spef", help="its parasitics with the kit's rules, where it has them")
     parser.add_argument("--frozen-update-spef", required=True, help="its parasitics with the update's rules")
     parser.add_argument("--eco", required=True, help="database after the ECO")
     parser.add_argument("--eco-spef", required=True, help="its parasitics with the update's rules")
     parser.add_argument("--dont-use", required=True, help="the update's list of barred masters")
     parser.add_argument("--logs", required=True, help="folder for the timing sessions' logs")
     parser.add_argument("--jobs", type=int, default=3, help="timing sessions at a time")
+    parser.add_argument("--start-name", default="frozen", help="what the start database is called in the report")
+    parser.add_argument("--changes", help="the ECO's own change report, for the count of nets routed again")
     args = parser.parse_args()
 
     misses = []
@@ -124,9 +126,12 @@ def main():
 
         sessions = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            for state, (path, spef) in {"frozen, kit RC": (args.frozen, args.frozen_spef),
-                                        "frozen, update RC": (args.frozen, args.frozen_update_spef),
-                                        "ECO, update RC": (args.eco, args.eco_spef)}.items():
+            states = {}
+            if args.frozen_spef:
+                states[f"{args.start_name}, kit RC"] = (args.frozen, args.frozen_spef)
+            states[f"{args.start_name}, update RC"] = (args.frozen, args.frozen_update_spef)
+            states["ECO, update RC"] = (args.eco, args.eco_spef)
+            for state, (path, spef) in states.items():
                 for mode in MODES:
                     for corner in CORNERS:
                         sessions[state, mode, corner] = pool.submit(timing, path, spef, mode, corner, args.logs)
@@ -140,12 +145,19 @@ def main():
             barred_masters = sorted({frozen_cells[name] for name in barred_before})
 
             print("CELLS")
-            print(f"  barred cells in the frozen database   {len(barred_before)}"
+            print(f"  barred cells in the {args.start_name + ' database':<18}{len(barred_before)}"
                   f" ({', '.join(barred_masters) or 'no barred master'})")
             print(f"  barred cells after the ECO            {len(barred_after)} (target 0)")
             print(f"  cells added                           {len(added)}")
             print(f"  cells removed                         {len(removed)}")
             print(f"  cells resized or replaced             {len(resized)}")
+            if args.changes:
+                if not os.path.isfile(args.changes):
+                    raise ReportError(f"cannot read {args.changes}")
+                routed = re.search(r"^nets routed again: (\d+)$", open(args.changes).read(), re.M)
+                if routed is None:
+                    raise ReportError(f"{args.changes} gives no count of nets routed again")
+                print(f"  nets routed again                     {routed.group(1)}")
             if barred_after:
                 misses.append(f"{len(barred_after)} barred cells after the ECO, first {barred_after[0]}")
 
@@ -154,7 +166,7 @@ def main():
                                   ("pins", pins)):
                 before, after = measure(frozen), measure(eco)
                 if not before:
-                    raise ReportError(f"the frozen database has no {name}")
+                    raise ReportError(f"the {args.start_name} database has no {name}")
                 same = before == after
                 print(f"  {name:<37} {'unchanged' if same else 'CHANGED'}")
                 if not same:

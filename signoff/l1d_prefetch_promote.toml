@@ -117,3 +117,11 @@ reason = "the snapshot holds until the next request; the read data takes it when
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
+
+# FAULTS
+# The 1.0 rule put back in the patched copy: requests are sent while a
+# promote is due, so the fill stream of the promote bound test never ends.
+[[fault]]
+name = "promote_rule_1_0"
+build = "sh tests/cases/promote_rule_1_0.sh build/l1d_prefetch_promote/src/rtl/prefetch_buffer.sv"
+fails = "bench"
