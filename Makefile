@@ -22,8 +22,9 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-# The promote ECO's patched RTL and bench, with its coverage and mutants.
-promote-test: promote-src
+# The promote ECO's patched RTL and bench, with its coverage and mutants. Its
+# configuration names the kit update's extraction rules, so they are written first.
+promote-test: promote-src kit-update
 	signoff run $(PROMOTE_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/promote_test
 
 model-test:
