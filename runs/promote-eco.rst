@@ -1,0 +1,48 @@
+Promote ECO
+===========
+
+Release 1.0 let every fill beat win the buffer SRAM, so an L2 that fills in every cycle could hold a promote off for as long as the block kept requesting. The promote hold and the request order of the interface specification ("A fill against a promote at the buffer SRAM", "Requests in turn") fix that. They are carried by a functional ECO on the routed database of the kit-update ECO (E8), as the plan describes under "Promote ECO". This record covers the first run of that ECO, PR1.
+
+Specification, models and bench
+-------------------------------
+
+The review of the changed sections found five cases (design review, H1 to H5). H2 is a second fault of release 1.0, not of the hold: the lowest-first request select can leave a pending entry without its request for as long as lower entries are allocated again, so the ECO also sends requests in turn. The pipeline model with the 1.0 rule and an L2 that fills whenever it holds a beat loses more promote reads to fills than there are beats in flight after 12 cycles, and then repeats a 2-cycle loop without end (``make model MODEL_FAULT=no-promote-hold``). With the hold both models pass (plan, "Protocol models").
+
+The bench gains the test ``promote_bound``, run after ``latency`` in the run ``test=latency,then=promote_bound``, so the bench keeps twelve runs. Its L2 returns a beat in every cycle that it holds one and returns credits a cycle later, both lanes commit pointer walks so that the block keeps allocating, and every promote is checked at the ports against max(h + 18, f + 21) + 5k. On the 1.0 RTL the run fails. Its first error is the reference model's request order, since the model follows the new rules:
+
+::
+
+    ERROR core cycle 1045: L2 request of line 1129fe42903 entry 0, expected line 3d2bba300d6 entry 20
+    BENCH FAIL: 5 errors in test promote_bound
+
+With the error limit raised, the same run stops on the bound itself:
+
+::
+
+    BENCH FAIL: promote of line 1fbce678734 (entry 1, hit on demand0_hit in cycle 1933, last fill beat in cycle 1935, due from cycle 1937) not offered by cycle 2112, with k = 0 so far: bound exceeded
+
+With the patch it passes. It checked 200 promotes (40 timed from the hit, 160 from the last fill beat). The longest wait from a hit was 144 cycles, on a pending line that waited for its fill. The largest k was 5, and the least margin to the bound was one cycle. In the quiet phase a beat arrived in 400 of 400 cycles (``FIGURE fill_beat_share 1.000``), and in the hit phases in 4,041 of 5,350 cycles, with at most 70 in a row. All twelve runs take 3.5 s of simulation together. On the patched RTL, coverage reads 98.999% of lines and 98.077% of branches, and the mutant draw catches 29 of 30 and 20 of 20 in control logic (survivor 6 as before).
+
+Weaknesses of the test, as found while writing it:
+
+- k reached only 5 of the 31 that the bound allows, and ``l1_fill_ready`` is always high, since the bound holds only then.
+- No mutant of either draw falls in the hold or the request pointer, so the evidence that the new checks catch a fault is the 1.0 RTL and the sign-off fault ``promote_rule_1_0``.
+- The watch keys a line's last fill by line and entry. A line allocated again to the same entry and hit before its new request would be timed from the old fill, a false failure that cannot pass a fault.
+- The case of design review H2 (L2_LIMIT at 1 and a slow L2) is not a test of its own. The reference model predicts every L2 request of every run, which a select out of turn fails.
+
+Patch
+-----
+
+The patched RTL was synthesized with the frozen settings and the update's barred cells left out. The patch stage found the changed endpoints and copied their cones:
+
+::
+
+    changed endpoints: 185
+    registers added: 6
+    cells added: 1794
+    cells removed: 1588
+    proofs: 1921 equal, 44 differ, 0 undecided
+
+The changed endpoints are the 32 entries' requested, pending, filled and dropping flags, the 42 request line and 5 request id bits, the credit and outstanding counts, ``l2_req_valid`` and the request clock gate's enable. The new registers are ``promote_hold`` and the five bits of ``request_pointer``. Because the pick of the request select changes, the request line multiplexer (42 bits of 32 entries) is copied whole, which is most of the 1,794 cells.
+
+The first version compared simulation words alone. With 256-bit uniform words, ten of the 32 requested flags looked unchanged, since a lowest-first pick past entry 10 is rare under random values. Biased and shared-word segments found them, but the sign-off equivalence check (``signoff run --only equiv`` on the patched database) still failed on 97 registers, then on 41 and on 4: a cut at a database net with an equal word was wrong behind a wide compare. Cuts now stand only on a SAT proof, and a net that reaches a new register is always copied. A refuted proof had also left its miter asserted in the solver, which made later proofs unsound; after that fix the early equivalence check passed on the patched database (6 of 6 items, 46 s).

@@ -27,7 +27,7 @@ The first run at `9b78c8b`, R15 with its ECO E7, gave the same figures, but its 
 | slew, capacitance, fanout | kit limits | pass | pass | sign-off |
 | port skew, `core_clk` (SS, TT, FF) | 58.8 ps | 35.7, 32.4, 32.2 ps | 37.1, 34.5, 34.1 ps | sign-off |
 | clock pin slew at TT | 60 ps | 40.3 ps (worst pin) | 42.6 ps (worst pin) | sign-off |
-| port registers near the mean clock arrival | within 5% of the period | pass at SS and FF (417.0 to 487.4 ps against a mean of 453.9 ps at SS, 266.6 to 320.1 against 286.0 at FF) | - | `scripts/port_clock.tcl` |
+| port registers near the mean clock arrival | within 5% of the period | pass at SS and FF (417.0 to 487.4 ps against a mean of 453.9 ps at SS, 266.6 to 320.1 against 286.0 at FF) | pass at SS and FF (427.5 to 500.8 ps against a mean of 465.2 ps at SS, 273.0 to 328.6 against 292.5 at FF) | `scripts/port_clock.tcl` |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off |
 | router time | about two hours or less | 27 min 33 s to zero markers, 12 threads (stage 30 min 9 s) | 21 min 45 s incremental stage, 4 threads | record |
 | IR drop | 2% a rail | 1.74% | 1.83% | sign-off |
@@ -35,8 +35,8 @@ The first run at `9b78c8b`, R15 with its ECO E7, gave the same figures, but its 
 | die area (box) | at most 45,300 um2 | 45,266.8 um2 (212.76 x 212.76 um) | unchanged | sign-off goals |
 | notch | a third of the box within half a point | 33.34% | unchanged | floor plan check |
 | utilization of the L | 52% within one point at the floor plan | 52.4% at the floor plan, 57.0% routed | 57.0% routed | `scripts/utilization.py` |
-| SLVT share | at most 28% of cells | 17.23% | not measured | `scripts/slvt_share.py` |
-| scan chains | every flop, shift clean | 16 chains (15 of 641 flops, one of 60), no mismatch | - | `scripts/scan_shift.py` |
+| SLVT share | at most 28% of cells | 17.23% | 17.30% | `scripts/slvt_share.py` |
+| scan chains | every flop, shift clean | 16 chains (15 of 640 or 641 flops, one of 60), no mismatch | 16 chains, the same flops, no mismatch | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | pass on the RTL and the final netlist (300 cycles) | pass on the final netlist (300 cycles) | `scripts/reset_check.sh` |
 | cells | about 50,000 | 51,379 logic cells (57,539 with buffers), cell area 10,021 um2 | 129 cells added, cell area 10,040 um2 | synthesis, sign-off |
 | signal layers | M1 to M7 | M2 to M7, supply pins on M7 | unchanged | floor plan check |
@@ -73,6 +73,7 @@ Open:
 - Verilator 5.046 and Icarus Verilog 13.
 - Python 3 (the reference model and the scripts) and KLayout's Python module (`$PYTHON_EXE`, for the picture and the GDS).
 - rumur (Debian package) for `make model`, which runs outside CI.
+- python-sat (PyPI, installed for the Python that OpenROAD runs: `python3 -m pip install --break-system-packages python-sat`) for the promote ECO's patch stage, which runs outside CI.
 
 ## Use
 
@@ -80,7 +81,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the bench through `signoff` (lock, design, bench and coverage; the goals, among them the die area, are judged by the whole run) and the mutant check, the reference model's tests, the four-state reset check, synthesis, the floor plan through legalized placement with the floor plan and scan check, and `signoff run --early` on the placed database. Other targets:
+It runs the bench through `signoff` (lock, design, bench and coverage; the goals, among them the die area, are judged by the whole run) and the mutant check, the same for the promote ECO's patched RTL and bench, the reference model's tests, the four-state reset check, synthesis, the floor plan through legalized placement with the floor plan and scan check, and `signoff run --early` on the placed database. Other targets:
 
 | target | does |
 |---|---|
@@ -89,10 +90,12 @@ It runs the bench through `signoff` (lock, design, bench and coverage; the goals
 | `make cts`, `make route`, `make route-repair`, `make final`, `make gds` | clock tree, global and detailed route, slew and hold repair on the extracted routed wires with their nets routed again, setup by threshold swaps, fill and final views, GDS |
 | `make views` | timing models at SS, TT and FF (one corner a session), abstract LEF, netlist, SPEF, GDS and a standalone SDC for each mode and corner |
 | `make views-check`, `make views-bad` | the views' SDCs timed against the block's own at every corner and mode, and the constraints that must stop the views |
-| `make signoff` | rebuild to GDS, the whole `signoff run` and every own check, then the ECO and its sign-off (hours, outside CI) |
+| `make signoff` | rebuild to GDS, the whole `signoff run` and every own check, then the kit-update ECO and the promote ECO, each with its sign-off, report and own checks (hours, outside CI) |
 | `make kit-update`, `make eco`, `make eco-report`, `make eco-signoff`, `make eco-views` | the late kit update written into `build/kit_update`, the ECO of the frozen routed database onto it, its own report and sign-off, and its hand-off views |
 | `make model` | the two Murphi models (about three minutes) |
 | `make mutants` | the mutant check of the bench |
-| `make reset-check-netlist NETLIST=...` | the four-state reset check on a final netlist: `build/l1d_prefetch/6_final.v` for the frozen block, `build/l1d_prefetch_eco/eco_final.v` for the ECO |
+| `make own-checks` | the project's own checks of a database: the four-state reset check on its RTL and its final netlist, scan shift, utilization, SLVT share and port register clock; the frozen block by default, `make eco-own-checks` and `make promote-own-checks` for the ECOs |
+| `make promote-src`, `make promote-synth`, `make promote`, `make promote-report`, `make promote-signoff`, `make promote-views` | the promote ECO: its patched RTL and bench in `build/l1d_prefetch_promote/src`, their synthesis, the ECO on the kit-update ECO's routed database, its report, its sign-off with its own checks, and its hand-off views |
+| `make promote-test` | the patched bench with coverage and mutants, as CI runs it |
 
 `build/` should be a link to a folder outside the checkout; every result rebuilds from committed files.
