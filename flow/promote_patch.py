@@ -590,6 +590,7 @@ def main():
     # Gates whose outputs no longer reach anything are removed, back from
     # the endpoints' old nets.
     removed = []
+    freed = []
     work = [net.getName() for net in old_nets if net is not None]
     while work:
         net = block.findNet(work.pop())
@@ -615,6 +616,8 @@ def main():
             continue
         inputs = [iterm.getNet().getName() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
         removed.append(f"{inst.getName()} {inst.getMaster().getName()}")
+        if inst.isPlaced():
+            freed.append(location(inst))
         touched.discard(net.getName())
         odb.dbInst_destroy(inst)
         odb.dbNet_destroy(net)
@@ -643,9 +646,23 @@ def main():
                         points.append(location(other_inst))
             if points:
                 placed[inst.getName()] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    # The mean alone stacks a copied multiplexer on one spot, whose router
+    # markers then crowd the tag area (run PR1). Each new cell therefore
+    # takes the nearest place that a removed cell left, while any is left,
+    # since the placer had spread the old cones there.
     for inst in added_insts:
         if inst.getName() not in placed:
             raise PatchError(f"{inst.getName()} has no placed neighbour")
+    pairs = sorted((abs(x - fx) + abs(y - fy), name, index)
+                   for name, (x, y) in placed.items() for index, (fx, fy) in enumerate(freed))
+    taken = set()
+    for distance, name, index in pairs:
+        if name in taken or freed[index] is None:
+            continue
+        placed[name] = freed[index]
+        freed[index] = None
+        taken.add(name)
+    for inst in added_insts:
         x, y = placed[inst.getName()]
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
