@@ -617,19 +617,43 @@ def main():
         inputs = [iterm.getNet().getName() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
         removed.append(f"{inst.getName()} {inst.getMaster().getName()}")
         if inst.isPlaced():
-            freed.append(location(inst))
+            freed.append((location(inst), set(inputs)))
         touched.discard(net.getName())
         odb.dbInst_destroy(inst)
         odb.dbNet_destroy(net)
         work.extend(inputs)
 
     # PLACEMENT
-    # Each new cell starts at the mean of the placed cells on its nets, in a
-    # few rounds so that cells between new cells settle too. Legalization
-    # with every other cell locked follows in the next stage.
+    # A new cell takes the place of the removed cell that shared most of its
+    # input nets, since the placer had spread the old cones well; in run PR1
+    # the mean of the neighbours stacked the copied request line multiplexer
+    # on a few spots of the tag area, and in PR2 the nearest freed place
+    # scattered it and lost 300 ps. A cell with no such partner starts at the
+    # mean of its placed neighbours, in a few rounds so that cells between
+    # new cells settle too. Legalization with every other cell locked
+    # follows in the next stage.
+    by_net = {}
+    for index, (point, nets) in enumerate(freed):
+        for name in nets:
+            by_net.setdefault(name, []).append(index)
+    used = set()
     placed = {}
+    for inst in added_insts:
+        nets = [iterm.getNet().getName() for iterm in inst.getITerms()
+                if iterm.isInputSignal() and iterm.getNet() is not None]
+        shared = {}
+        for name in nets:
+            for index in by_net.get(name, []):
+                shared[index] = shared.get(index, 0) + 1
+        choices = sorted((-count, index) for index, count in shared.items() if index not in used)
+        if choices:
+            used.add(choices[0][1])
+            placed[inst.getName()] = freed[choices[0][1]][0]
+    partnered = set(placed)
     for round_index in range(6):
         for inst in added_insts:
+            if inst.getName() in partnered:
+                continue
             points = []
             for iterm in inst.getITerms():
                 net = iterm.getNet()
@@ -646,26 +670,13 @@ def main():
                         points.append(location(other_inst))
             if points:
                 placed[inst.getName()] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
-    # The mean alone stacks a copied multiplexer on one spot, whose router
-    # markers then crowd the tag area (run PR1). Each new cell therefore
-    # takes the nearest place that a removed cell left, while any is left,
-    # since the placer had spread the old cones there.
     for inst in added_insts:
         if inst.getName() not in placed:
             raise PatchError(f"{inst.getName()} has no placed neighbour")
-    pairs = sorted((abs(x - fx) + abs(y - fy), name, index)
-                   for name, (x, y) in placed.items() for index, (fx, fy) in enumerate(freed))
-    taken = set()
-    for distance, name, index in pairs:
-        if name in taken or freed[index] is None:
-            continue
-        placed[name] = freed[index]
-        freed[index] = None
-        taken.add(name)
-    for inst in added_insts:
         x, y = placed[inst.getName()]
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
+    print(f"placement: {len(partnered)} of {len(added_insts)} new cells take a removed cell's place")
 
     odb.write_db(db, output)
 

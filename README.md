@@ -10,6 +10,16 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
+**Release 1.1 is under way and not signed off.** It adds the promote hold and the request order of the interface specification ("A fill against a promote at the buffer SRAM", "Requests in turn"), carried by a functional ECO on the kit-update ECO's routed database (configuration `l1d_prefetch_promote`), and corrects the hand-off of release 1.0. Done so far:
+
+- The specification, its review (design review, cases H1 to H5) and the Murphi models cover the new rules; with the 1.0 rule the pipeline model finds the promote starved after 12 cycles (plan, "Protocol models").
+- The patch (`eco/promote/promote.patch`) changes the buffer RTL and adds the bench test `promote_bound`, which fails on the 1.0 RTL and passes on the patched RTL. The patched bench, coverage and mutants pass in CI.
+- The patch stage copies the changed cones into the database and the sign-off equivalence check passed on the patched database (record "Promote ECO").
+- The own checks run on each database. On E8 (`make own-checks` on R16's and E8's databases with the scripts of `23dc0d9`, `runs/excerpts/r16_e8_own_checks.txt`) they all pass, and the table below now has E8's figures.
+- The kit-update ECO's own equivalence script is gone; sign-off proves its netlist. The views' SDCs stand alone, one per mode and corner (integration notes, section "Views").
+
+Open for release 1.1: the promote ECO's first runs (PR1 and PR2) have not reached a routed database, so it has no sign-off, report, own checks or views yet; the incremental detailed route of PR1's 4,414 touched nets stopped on a pin without access after two passes, with 12,689 markers, most of them in the tag area where the copied request line multiplexer stands (record "Promote ECO"). One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once it routes.
+
 **Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R16 is one `make signoff` on a clean checkout of `9b78c8b` with an empty build folder, run as the only heavy job on this machine. It ended with status 0 after 12,941 s (3 h 36 min). It rebuilt the frozen block to GDS, and `signoff run` on it gave SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r16_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E8, within the same make): `signoff run` gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e8_signoff.txt`), and `make eco-report` passed (`runs/excerpts/e8_eco_report.txt`). The ECO ends with a stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour; in E8, as in E7, that is one driver, whose five loads read 323.5 ps at SS (record "Leaf buffers and the ECO's slew margin"). `signoff run --release` on R16 and on E8, run one after the other once the make had ended, gave SIGNOFF PASS on both configurations (`runs/excerpts/r16_release.txt`, `runs/excerpts/e8_release.txt`). `signoff/pending` is empty.
 
 The first run at `9b78c8b`, R15 with its ECO E7, gave the same figures, but its make did not end in one piece: the ECO's `signoff run` within it was killed for memory while a release run and view sessions ran beside it, and `make eco-signoff` gave the ECO's verdict afterwards with nothing rebuilt. R16 repeats it alone. Every sign-off figure of R16 and E8 equals R15's and E7's, since no script changed and every stage runs on a fixed thread count; only the run times of the checks differ. R16's flow stages took 96 minutes after synthesis; its detailed router reached zero markers in 27 min 33 s on 12 threads (peak 14.0 GB). The ECO's stages took 40 minutes. The frozen block's RTL is that of `c6ec82e`. The views of both databases were written from R15 and E7, and again from R16 and E8, with `make views` and `make eco-views`, one corner a session; R16's Liberty models, LEF abstracts, netlists and SDCs equal R15's byte for byte, and E8's equal E7's (integration notes, section "Views").
