@@ -30,6 +30,8 @@ if {!$guided} {
 }
 
 # PATCH CELLS
+# The patch stage put each new cell at the mean of its neighbours. They are
+# legalized with every other cell locked.
 set added {}
 foreach name [read_list $::env(ADDED)] {
   set inst [$block findInst $name]
@@ -69,26 +71,7 @@ foreach name $patched_nets {
     $iterm connect $net
   }
 }
-# The placer spreads the new cells at the flow's density with every other
-# cell locked: in run PR1 the patch stage's mean positions stacked the copied
-# request line multiplexer on a few spots, and the router's markers stayed
-# above 10,000 after three passes. The locked cells are released after
-# legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $added [$inst getName]]} {
-    $inst setPlacementStatus NONE
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_placement -incremental -density $place_density -skip_io
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $added
 
 # SNAPSHOT
 set masters [dict create]

@@ -590,7 +590,6 @@ def main():
     # Gates whose outputs no longer reach anything are removed, back from
     # the endpoints' old nets.
     removed = []
-    freed = []
     work = [net.getName() for net in old_nets if net is not None]
     while work:
         net = block.findNet(work.pop())
@@ -616,44 +615,22 @@ def main():
             continue
         inputs = [iterm.getNet().getName() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
         removed.append(f"{inst.getName()} {inst.getMaster().getName()}")
-        if inst.isPlaced():
-            freed.append((location(inst), set(inputs)))
         touched.discard(net.getName())
         odb.dbInst_destroy(inst)
         odb.dbNet_destroy(net)
         work.extend(inputs)
 
     # PLACEMENT
-    # A new cell takes the place of the removed cell that shared most of its
-    # input nets, since the placer had spread the old cones well; in run PR1
-    # the mean of the neighbours stacked the copied request line multiplexer
-    # on a few spots of the tag area, and in PR2 the nearest freed place
-    # scattered it and lost 300 ps. A cell with no such partner starts at the
-    # mean of its placed neighbours, in a few rounds so that cells between
-    # new cells settle too. Legalization with every other cell locked
-    # follows in the next stage.
-    by_net = {}
-    for index, (point, nets) in enumerate(freed):
-        for name in nets:
-            by_net.setdefault(name, []).append(index)
-    used = set()
+    # Each new cell starts at the mean of the placed cells on its nets, in a
+    # few rounds so that cells between new cells settle too. Legalization
+    # with every other cell locked follows in the next stage. This stacks a
+    # copied multiplexer on a few spots, which the router struggles with
+    # (run PR1), but the nearest freed places (PR2), the places of the
+    # removed cells that share inputs (PR3) and the global placer with every
+    # other cell locked (PR4) all left setup far worse.
     placed = {}
-    for inst in added_insts:
-        nets = [iterm.getNet().getName() for iterm in inst.getITerms()
-                if iterm.isInputSignal() and iterm.getNet() is not None]
-        shared = {}
-        for name in nets:
-            for index in by_net.get(name, []):
-                shared[index] = shared.get(index, 0) + 1
-        choices = sorted((-count, index) for index, count in shared.items() if index not in used)
-        if choices:
-            used.add(choices[0][1])
-            placed[inst.getName()] = freed[choices[0][1]][0]
-    partnered = set(placed)
     for round_index in range(6):
         for inst in added_insts:
-            if inst.getName() in partnered:
-                continue
             points = []
             for iterm in inst.getITerms():
                 net = iterm.getNet()
@@ -676,7 +653,6 @@ def main():
         x, y = placed[inst.getName()]
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
-    print(f"placement: {len(partnered)} of {len(added_insts)} new cells take a removed cell's place")
 
     odb.write_db(db, output)
 

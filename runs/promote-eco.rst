@@ -46,3 +46,24 @@ The patched RTL was synthesized with the frozen settings and the update's barred
 The changed endpoints are the 32 entries' requested, pending, filled and dropping flags, the 42 request line and 5 request id bits, the credit and outstanding counts, ``l2_req_valid`` and the request clock gate's enable. The new registers are ``promote_hold`` and the five bits of ``request_pointer``. Because the pick of the request select changes, the request line multiplexer (42 bits of 32 entries) is copied whole, which is most of the 1,794 cells.
 
 The first version compared simulation words alone. With 256-bit uniform words, ten of the 32 requested flags looked unchanged, since a lowest-first pick past entry 10 is rare under random values. Biased and shared-word segments found them, but the sign-off equivalence check (``signoff run --only equiv`` on the patched database) still failed on 97 registers, then on 41 and on 4: a cut at a database net with an equal word was wrong behind a wide compare. Cuts now stand only on a SAT proof, and a net that reaches a new register is always copied. A refuted proof had also left its miter asserted in the solver, which made later proofs unsound; after that fix the early equivalence check passed on the patched database (6 of 6 items, 46 s).
+
+Placement and route
+-------------------
+
+PR1 to PR4 ran ``make promote`` on the routed databases of R16 and E8, copied unchanged into a build folder of their own, so that only the promote ECO's stages ran. They differ only in where the new cells start.
+
+PR1 put each new cell at the mean of its placed neighbours. The repair stage then read, at SS under the update:
+
+::
+
+    == patched, 1794 cells added
+    ss setup wns -15.3 ps tns -29.1 ps hold wns -10.3 ps tns -30.5 ps
+    == repaired and legalized, 2049 cells added or changed
+    ss setup wns -3.5 ps tns -6.7 ps hold wns 9.4 ps tns 0.0 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns 3.6 ps tns 0.0 ps
+
+Setup repair began at -361.5 ps (the request line bits) and ended at -3.5 ps, with 610 cells resized (406 of them threshold swaps) and 56 buffers. The incremental global route of the 4,414 touched nets took most of the stage's 29 minutes. The detailed router's first pass left 33,379 markers, against 2,080 for the kit-update ECO's 222 nets (E8). Of the 12,689 left after its second pass, 4,766 lay in one 20 um square of the tag area (x 40 to 60 um, y 100 to 120 um) and most of the rest in the squares around it, mostly end-of-line keep-outs and shorts on M2 and M3. The mean positions had stacked the copied multiplexer there. The router then stopped on a pin without access (DRT-1231, a scan input of the producer window) and began again from a new session, whose passes read 33,374, 12,480 and 10,570 markers.
+
+PR2 gave each new cell the nearest place that a removed cell had left. That scattered the multiplexer, and setup repair ended at -304.1 ps after inserting 488 buffers, so it was stopped before its route. PR3 gave each new cell the place of the removed cell that shared most of its input nets (773 of the 1,794 found one) and the mean of its neighbours otherwise. Setup repair ended at -153.0 ps, and it was stopped too.
+
+The placer itself is the next step: the repair stage now unplaces the new cells and runs the global placer incrementally at the flow's density with every other cell locked. Tried on PR1's patched database, it moved the new cells by 72 um on average from their mean positions and moved no other cell. PR4 is the run with it.
