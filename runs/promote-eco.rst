@@ -66,4 +66,21 @@ Setup repair began at -361.5 ps (the request line bits) and ended at -3.5 ps, wi
 
 PR2 gave each new cell the nearest place that a removed cell had left. That scattered the multiplexer, and setup repair ended at -304.1 ps after inserting 488 buffers, so it was stopped before its route. PR3 gave each new cell the place of the removed cell that shared most of its input nets (773 of the 1,794 found one) and the mean of its neighbours otherwise. Setup repair ended at -153.0 ps, and it was stopped too.
 
-The placer itself is the next step: the repair stage now unplaces the new cells and runs the global placer incrementally at the flow's density with every other cell locked. Tried on PR1's patched database, it moved the new cells by 72 um on average from their mean positions and moved no other cell. PR4 is the run with it.
+PR4 unplaced the new cells and ran the global placer incrementally at the flow's density (0.60) with every other cell locked. Tried first on PR1's patched database, it moved the new cells by 72 um on average from their mean positions and moved no other cell. In the run, slew repair inserted 1,124 buffers on 452 nets, and setup repair ended at -1,081.9 ps at SS and -340.0 ps at FF, so it was stopped too. The placer spreads the cells to the target density, which is far lower than the tag area's, and the request line paths stretch across the arm.
+
+The scripts are back at PR1's placement. PR1's router was still running when this record was written, so no promote database has routed yet.
+
+===== ==================================================== ============== ===================================================
+run   new cells start at                                   SS setup after route
+                                                           repair (ps)
+===== ==================================================== ============== ===================================================
+PR1   mean of placed neighbours                            -3.5           10,570 markers after three passes of the second session
+PR2   nearest freed place                                  -304.1         not run
+PR3   place of the removed cell with most shared inputs    -153.0         not run
+PR4   incremental global placement, other cells locked     -1,081.9       not run
+===== ==================================================== ============== ===================================================
+
+What follows from it:
+
+- The request order (design review H2) changes the request select's pick, and with it the function of the whole request line multiplexer, so the patch copies 1,794 cells where the hold alone would copy the counters, flags and the request enable. A patch that keeps the old multiplexer and moves its select inputs to the new pick would avoid the copy; the patch stage does not look for such a substitution.
+- Short of that, the copied multiplexer needs a placement with the old one's spread and the new one's wire lengths, for example the global placer held to the tag area's own density, or a region round the old cells.

@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 - The own checks run on each database. On E8 (`make own-checks` on R16's and E8's databases with the scripts of `23dc0d9`, `runs/excerpts/r16_e8_own_checks.txt`) they all pass, and the table below now has E8's figures.
 - The kit-update ECO's own equivalence script is gone; sign-off proves its netlist. The views' SDCs stand alone, one per mode and corner (integration notes, section "Views").
 
-Open for release 1.1: the promote ECO's first runs (PR1 and PR2) have not reached a routed database, so it has no sign-off, report, own checks or views yet; the incremental detailed route of PR1's 4,414 touched nets stopped on a pin without access after two passes, with 12,689 markers, most of them in the tag area where the copied request line multiplexer stands (record "Promote ECO"). One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once it routes.
+Open for release 1.1: no promote database has routed yet, so the promote ECO has no sign-off, report, own checks or views, and `signoff/pending` has no row for it because no sign-off run of it has failed. The request order changes the request select's pick, so the patch copies the whole request line multiplexer (1,794 cells added, 1,588 removed). Run PR1 placed them at the mean of their neighbours and legalized them: setup after repair was -3.5 ps at SS, but the incremental detailed route of its 4,414 touched nets still had 10,570 markers after three passes of its second session, most of them in the tag area. PR2 to PR4 tried other placements and lost 153 to 1,082 ps of setup (record "Promote ECO"). One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once the ECO routes. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
 
 **Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R16 is one `make signoff` on a clean checkout of `9b78c8b` with an empty build folder, run as the only heavy job on this machine. It ended with status 0 after 12,941 s (3 h 36 min). It rebuilt the frozen block to GDS, and `signoff run` on it gave SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r16_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E8, within the same make): `signoff run` gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e8_signoff.txt`), and `make eco-report` passed (`runs/excerpts/e8_eco_report.txt`). The ECO ends with a stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour; in E8, as in E7, that is one driver, whose five loads read 323.5 ps at SS (record "Leaf buffers and the ECO's slew margin"). `signoff run --release` on R16 and on E8, run one after the other once the make had ended, gave SIGNOFF PASS on both configurations (`runs/excerpts/r16_release.txt`, `runs/excerpts/e8_release.txt`). `signoff/pending` is empty.
 
@@ -66,13 +66,15 @@ The ECO report (`scripts/eco_report.py`, run E8; `runs/excerpts/e8_eco_report.tx
 | ECO, update RC | func | +0.1 | 0 | +9.4 | +148.0 | +1.5 |
 | ECO, update RC | shift | +878.8 | 0 | +17.8 | +1003.9 | +6.1 |
 
-Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off of the frozen block and of its ECO on the late kit update in one uninterrupted `make signoff` (R16 and E8), the release bars of both, the ECO's clock pin slew (42.6 ps at TT) and data slew, and the hand-off views of both databases.
+Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off of the frozen block and of its ECO on the late kit update in one uninterrupted `make signoff` (R16 and E8), the release bars of both, the ECO's clock pin slew (42.6 ps at TT) and data slew, and the hand-off views of both databases. For release 1.1: the own checks on every database, with E8's figures in the table; standalone view SDCs, one per mode and corner; sign-off alone proves the ECO's netlist; and the promote hold and request order in the specification, its review, the models, the bench and CI.
 
 Open:
 - The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R16, recovered by E8).
 - The ECO's setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the ECO, both at or just above zero.
 - Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
 - The four-state reset check sees a missing reset only where the unknown survives idle inputs with both ready inputs high. On the netlists a tied-off reset of `head_valid` clears in the first cycle and passes (record "Reset check on netlists").
+- The promote ECO does not route yet (above). Design review case H2 (a pending entry starved of its request) has no bench test of its own; the reference model's prediction of every request covers the order.
+- Many reStructuredText tables in doc/ and runs/ older than this release are malformed for docutils (text in a column margin); they read as plain text.
 - Mutant survivor 6 and the fail-once of design review case D1 are reached only by resets shorter than the interface allows (record "Mutants"). Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
 ## Tools
