@@ -71,7 +71,7 @@ Closed: the specification and its review, the Murphi models, the reference model
 Open:
 - The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R16, recovered by E8).
 - The ECO's setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the ECO, both at or just above zero.
-- Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block of the ECO and the route repair stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
+- Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block and the touched-net list of the kit-update ECO, the promote ECO's repair stage and the route repair stage, the net driver lookup of the promote patch stage and the scan stitch stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
 - The four-state reset check sees a missing reset only where the unknown survives idle inputs with both ready inputs high. On the netlists a tied-off reset of `head_valid` clears in the first cycle and passes (record "Reset check on netlists").
 - The promote ECO does not route yet (above). Design review case H2 (a pending entry starved of its request) has no bench test of its own; the reference model's prediction of every request covers the order.
 - Many reStructuredText tables in doc/ and runs/ older than this release are malformed for docutils (text in a column margin); they read as plain text.
