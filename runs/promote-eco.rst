@@ -62,19 +62,19 @@ PR1 put each new cell at the mean of its placed neighbours. The repair stage the
     ss setup wns -3.5 ps tns -6.7 ps hold wns 9.4 ps tns 0.0 ps
     ff setup wns 148.0 ps tns 0.0 ps hold wns 3.6 ps tns 0.0 ps
 
-Setup repair began at -361.5 ps (the request line bits) and ended at -3.5 ps, with 610 cells resized (406 of them threshold swaps) and 56 buffers. The incremental global route of the 4,414 touched nets took most of the stage's 29 minutes. The detailed router's first pass left 33,379 markers, against 2,080 for the kit-update ECO's 222 nets (E8). Of the 12,689 left after its second pass, 4,766 lay in one 20 um square of the tag area (x 40 to 60 um, y 100 to 120 um) and most of the rest in the squares around it, mostly end-of-line keep-outs and shorts on M2 and M3. The mean positions had stacked the copied multiplexer there. The router then stopped on a pin without access (DRT-1231, a scan input of the producer window) and began again from a new session, whose passes read 33,374, 12,480 and 10,570 markers.
+Setup repair began at -361.5 ps (the request line bits) and ended at -3.5 ps, with 610 cells resized (406 of them threshold swaps) and 56 buffers. The incremental global route of the 4,414 touched nets took most of the stage's 29 minutes. The detailed router's first pass left 33,379 markers, against 2,080 for the kit-update ECO's 222 nets (E8). Of the 12,689 left after its second pass, 4,766 lay in one 20 um square of the tag area (x 40 to 60 um, y 100 to 120 um) and most of the rest in the squares around it, mostly end-of-line keep-outs and shorts on M2 and M3. The mean positions had stacked the copied multiplexer there. The router then stopped on a pin without access (DRT-1231, a scan input of the producer window) and began again from a new session, whose passes read 33,374, 12,480, 10,570, 8,365 and 8,033 markers. It was stopped there, after 86 minutes, for the landing.
 
 PR2 gave each new cell the nearest place that a removed cell had left. That scattered the multiplexer, and setup repair ended at -304.1 ps after inserting 488 buffers, so it was stopped before its route. PR3 gave each new cell the place of the removed cell that shared most of its input nets (773 of the 1,794 found one) and the mean of its neighbours otherwise. Setup repair ended at -153.0 ps, and it was stopped too.
 
 PR4 unplaced the new cells and ran the global placer incrementally at the flow's density (0.60) with every other cell locked. Tried first on PR1's patched database, it moved the new cells by 72 um on average from their mean positions and moved no other cell. In the run, slew repair inserted 1,124 buffers on 452 nets, and setup repair ended at -1,081.9 ps at SS and -340.0 ps at FF, so it was stopped too. The placer spreads the cells to the target density, which is far lower than the tag area's, and the request line paths stretch across the arm.
 
-The scripts are back at PR1's placement. PR1's router was still running when this record was written, so no promote database has routed yet.
+The scripts are back at PR1's placement. PR1's router was stopped after the fifth pass of its second session, so no promote database has routed yet.
 
 ===== ==================================================== ============== ===================================================
 run   new cells start at                                   SS setup after route
                                                            repair (ps)
 ===== ==================================================== ============== ===================================================
-PR1   mean of placed neighbours                            -3.5           10,570 markers after three passes of the second session
+PR1   mean of placed neighbours                            -3.5           8,033 markers after five passes of the second session
 PR2   nearest freed place                                  -304.1         not run
 PR3   place of the removed cell with most shared inputs    -153.0         not run
 PR4   incremental global placement, other cells locked     -1,081.9       not run

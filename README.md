@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 - The own checks run on each database. On E8 (`make own-checks` on R16's and E8's databases with the scripts of `23dc0d9`, `runs/excerpts/r16_e8_own_checks.txt`) they all pass, and the table below now has E8's figures.
 - The kit-update ECO's own equivalence script is gone; sign-off proves its netlist. The views' SDCs stand alone, one per mode and corner (integration notes, section "Views").
 
-Open for release 1.1: no promote database has routed yet, so the promote ECO has no sign-off, report, own checks or views, and `signoff/pending` has no row for it because no sign-off run of it has failed. The request order changes the request select's pick, so the patch copies the whole request line multiplexer (1,794 cells added, 1,588 removed). Run PR1 placed them at the mean of their neighbours and legalized them: setup after repair was -3.5 ps at SS, but the incremental detailed route of its 4,414 touched nets still had 10,570 markers after three passes of its second session, most of them in the tag area. PR2 to PR4 tried other placements and lost 153 to 1,082 ps of setup (record "Promote ECO"). One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once the ECO routes. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
+Open for release 1.1: no promote database has routed yet, so the promote ECO has no sign-off, report, own checks or views, and `signoff/pending` has no row for it because no sign-off run of it has failed. The request order changes the request select's pick, so the patch copies the whole request line multiplexer (1,794 cells added, 1,588 removed). Run PR1 placed them at the mean of their neighbours and legalized them: setup after repair was -3.5 ps at SS, but the incremental detailed route of its 4,414 touched nets still had 8,033 markers after five passes of its second session, most of them in the tag area, and was stopped. PR2 to PR4 tried other placements and lost 153 to 1,082 ps of setup (record "Promote ECO"). One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once the ECO routes. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
 
 **Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R16 is one `make signoff` on a clean checkout of `9b78c8b` with an empty build folder, run as the only heavy job on this machine. It ended with status 0 after 12,941 s (3 h 36 min). It rebuilt the frozen block to GDS, and `signoff run` on it gave SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r16_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E8, within the same make): `signoff run` gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e8_signoff.txt`), and `make eco-report` passed (`runs/excerpts/e8_eco_report.txt`). The ECO ends with a stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour; in E8, as in E7, that is one driver, whose five loads read 323.5 ps at SS (record "Leaf buffers and the ECO's slew margin"). `signoff run --release` on R16 and on E8, run one after the other once the make had ended, gave SIGNOFF PASS on both configurations (`runs/excerpts/r16_release.txt`, `runs/excerpts/e8_release.txt`). `signoff/pending` is empty.
 
