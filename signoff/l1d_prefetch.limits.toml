@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 100000                  # ceiling: twice the planned 50,000 standard cells
 
 [limits]
-ir_drop_pct = 2.0               # this partition's share of the core's 5% static drop
+ir_drop_pct = 2.0               # this partition's share of the 3% static drop per rail, which it shares with the core
 
 [routing]
 top_layer = "M7"                # the core owns M8 and M9 over the partition
