@@ -160,7 +160,7 @@ n   name             counts
 7   FILL_DROP        fill beats dropped (entry not waiting for a fill, or dropping after an invalidation)
 === ================ =====================================================================
 
-A counter read starts a handshake into the core domain: the fabric side toggles a request bit that names the counter, the core side copies the counter into a snapshot register and echoes the request bit, and the fabric side finishes the read when the echoed bit equals its own. ``ahb_hreadyout`` is low while it waits, at most 12 ``fabric_clk`` cycles when the core is running. A handshake starts only when the echo equals the request bit, so a read that starts within 8 ``fabric_clk`` cycles after a reset of either domain ends (for a core reset, the fabric edge that clears the core-in-reset flag) can first wait for the echo of an earlier request to clear, and then waits at most 20 cycles in all. The value read is the counter at one core cycle between the data phase's start and its end, and a counter shows its events one core cycle after they happen. When the core-in-reset flag rises in the cycle that the echo arrives, the read ends with ERROR.
+A counter read starts a handshake into the core domain: the fabric side toggles a request bit that names the counter, the core side copies the counter into a snapshot register and echoes the request bit, and the fabric side finishes the read when the echoed bit equals its own. ``ahb_hreadyout`` is low while it waits, at most 12 ``fabric_clk`` cycles when the core is running. A handshake starts only when the echo equals the request bit, so a read that starts within 8 ``fabric_clk`` cycles after a reset of either domain ends (for a core reset, the fabric edge that clears the core-in-reset flag) can first wait for the echo of an earlier request to clear, and then waits at most 20 cycles in all. The value read is the counter at one core cycle between the data phase's start and its end, and a counter shows its events one core cycle after they happen. The snapshot is neither loaded nor cleared while the core is in reset, so a read that ends before the core-in-reset flag is seen returns the count from before the reset. When the core-in-reset flag rises in the cycle that the echo arrives, the read ends with ERROR.
 
 Outcomes where requests meet
 ----------------------------
@@ -216,10 +216,10 @@ Resets
 Each reset passes a two-flop synchronizer in its own domain. The logic of a domain is in reset from the third rising edge of its clock at which its reset input is sampled low, until the second rising edge at which it is sampled high. The first transfer taken at the domain's ports is the one sampled at the third rising edge at which the reset is high. No port takes a transfer while the logic behind it is in reset: inputs are ignored, and ``l1_probe_valid``, ``l1_fill_valid``, ``l2_req_valid``, ``demand{i}_hit`` and ``ahb_hresp`` are low.
 
 Core reset alone
-    The window, the queue, the buffer's tags and states, the promote and probe output stages, the credits (back to 8), the snapshot handshake's core side and the event counters are cleared. Outstanding probes, L2 requests and fills are forgotten, because the L1 and L2 share ``core_rst_n`` and clear their side too. After the reset the pair table is swept for 256 cycles, writing every set invalid, since the SRAMs power up with random contents. During the sweep lookups and training are dropped (not counted), and window searches and writes go on. TABLE_READY rises after it. The fabric domain keeps a core-in-reset flag, driven by a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``. While the flag is set, STATUS.CORE_RESET reads 1, a counter read ends at once with an ERROR response and starts no handshake, a counter read already waiting ends with ERROR, and the fabric side's request bit returns to its reset value. The core side's echo is delayed by one more ``fabric_clk`` stage than the flag, so the flag is seen first. The registers keep their values.
+    The window, the queue, the buffer's tags and states, the promote and probe output stages, the credits (back to 8), the snapshot handshake's echo bit and the event counters are cleared. The snapshot register keeps its value. Outstanding probes, L2 requests and fills are forgotten, because the L1 and L2 share ``core_rst_n`` and clear their side too. After the reset the pair table is swept for 256 cycles, writing every set invalid, since the SRAMs power up with random contents. During the sweep lookups and training are dropped (not counted), and window searches and writes go on. TABLE_READY rises after it. The fabric domain keeps a core-in-reset flag, driven by a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``. While the flag is set, STATUS.CORE_RESET reads 1, a counter read ends at once with an ERROR response and starts no handshake, a counter read already waiting ends with ERROR, and the fabric side's request bit returns to its reset value. The core side's echo is delayed by one more ``fabric_clk`` stage than the flag, so the flag is seen first. The registers keep their values.
 
 Fabric reset alone
-    CTRL, THROTTLE, the fabric side of the snapshot handshake and the AHB state return to their reset values. ENABLE reaches the core domain low three to four cycles later, so new lookups and training stop while the traffic already under way drains. The counters keep counting. During the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires, and an address phase is ignored.
+    CTRL, THROTTLE, the fabric side of the snapshot handshake except the counter index, and the AHB state return to their reset values. ENABLE reaches the core domain low three to four cycles later, so new lookups and training stop while the traffic already under way drains. The counters keep counting. During the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires, and an address phase is ignored.
 
 Scan
 ----

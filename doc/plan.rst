@@ -125,7 +125,7 @@ Promote hold
 Registers and the snapshot handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``prefetch_regs`` holds CTRL, THROTTLE and the AHB state on ``fabric_clk`` and the event counters on ``core_clk``. CTRL.ENABLE and the THROTTLE fields cross into the core domain through one ``sync_2ff`` a bit. A counter read crosses by the snapshot handshake of the interface specification: the counter index is held stable while the request bit toggles, and the snapshot register is held stable while the echo is seen, so both are qualified by the synchronized toggle. The core-in-reset flag is a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``, and the echo passes three flops, one more than the flag. A new handshake starts only when the echo equals the request bit. After a short core reset the echo of a read that the reset cut off can still be in the fabric synchronizer when the flag clears, and without that rule it would end the next read at once with an earlier snapshot.
+``prefetch_regs`` holds CTRL, THROTTLE and the AHB state on ``fabric_clk`` and the event counters on ``core_clk``. CTRL.ENABLE and the THROTTLE fields cross into the core domain through one ``sync_2ff`` a bit. A counter read crosses by the snapshot handshake of the interface specification. The counter index is loaded only when a read starts, and the snapshot only at the core edge after a cycle in which the synchronized request differs from the echo and the core is not in reset, so both are qualified by the synchronized toggle. Neither has a reset. The fabric side can end a read with the snapshot up to two fabric edges after ``core_rst_n`` falls, before the flag reaches its logic, while the core domain is in reset from the third core edge after the fall. A snapshot that the core reset cleared could therefore change under that read and give a mix of the old count and zero with OKAY, which is what the frozen block of release 1.0 does. A fabric reset can cut off a read while the core samples the index, so the index also keeps its value through a reset. An assertion in ``prefetch_regs`` fails when the snapshot changes at any other edge. The core-in-reset flag is a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``, and the echo passes three flops, one more than the flag. A new handshake starts only when the echo equals the request bit. After a short core reset the echo of a read that the reset cut off can still be in the fabric synchronizer when the flag clears, and without that rule it would end the next read at once with an earlier snapshot.
 
 Pipelines
 ---------
@@ -206,7 +206,7 @@ On two threads the message model reaches 2,106,814 states in 81 s and the pipeli
 Clocks and resets
 -----------------
 
-``core_clk`` (1.176 ns) clocks every unit except the AHB side of ``prefetch_regs``, which runs on ``fabric_clk`` (2.5 ns). Every flop has a synchronous reset, because the kit's only scan flop (SDFH) has no reset pin. Each reset input passes a ``sync_2ff`` in its own domain, and the synchronized reset opens every ``clock_gate`` of its domain while it is asserted, so that gated flops are cleared too. ``clock_gate`` holds an integrated clock gate cell of drive 2 or more, with its test enable on ``scan_en``. Registers are gated by entry: window entries, queue entries, buffer tags, the output stages and the registers.
+``core_clk`` (1.176 ns) clocks every unit except the AHB side of ``prefetch_regs``, which runs on ``fabric_clk`` (2.5 ns). Every flop except the counter index and the snapshot has a synchronous reset, because the kit's only scan flop (SDFH) has no reset pin. Each reset input passes a ``sync_2ff`` in its own domain, and the synchronized reset opens every ``clock_gate`` of its domain while it is asserted, so that gated flops are cleared too. ``clock_gate`` holds an integrated clock gate cell of drive 2 or more, with its test enable on ``scan_en``. Registers are gated by entry: window entries, queue entries, buffer tags, the output stages and the registers.
 
 Crossings
     ======================================== ================================ ====================================
