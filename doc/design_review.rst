@@ -206,5 +206,5 @@ Not taken
 ==== ================================================================ ========================================================================
 id   finding                                                          reason
 ==== ================================================================ ========================================================================
-N1   The block's 2% IR share leaves the core too little.              It assumed a 3% total. The usual 5% leaves the core 3%, above the 0.9 to 2.5% that the same finding estimates for its grid. The integration notes give the core 3%.
+N1   The block's 2% IR share leaves the core too little.              The core and the block share 3% of each rail. The block keeps its 2%, and the integration notes give the core's grid and bumps the other 1%, the low end of the 0.9 to 2.5% that the same finding estimates for the core's grid.
 ==== ================================================================ ========================================================================

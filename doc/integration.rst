@@ -52,7 +52,7 @@ Keep-outs: the notch carries no cell, pin, supply or signal shape of the block o
 Power
 -----
 
-The block's grid ends in M7 straps, which are its VDD and VSS pins. The core joins them from M8, and M8 and M9 over the block belong to the core. The static IR budget is 5% of the supply: the block keeps its drop within 2%, and the core's grid and bumps have the other 3%.
+The block's grid ends in M7 straps, which are its VDD and VSS pins. The core joins them from M8, and M8 and M9 over the block belong to the core. The core and the block together must keep the static IR drop within 3% of each rail. The block keeps its drop within 2%, which leaves at most 1% to the core's grid and bumps.
 
 Clocks and resets
 -----------------
