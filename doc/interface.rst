@@ -11,7 +11,7 @@ Ports
 Commit
 ~~~~~~
 
-Two committed loads can arrive per cycle. Lane 0 is older than lane 1 in program order. There is no ready: a valid lane is always taken (it may be dropped inside, as stated under the pipelines, but is never stalled).
+Two committed loads can arrive per cycle. Lane 0 is older than lane 1 in program order, and either lane can be valid alone (lane 1 with lane 0 idle, for example). There is no ready: a valid lane is always taken (it may be dropped inside, as stated under the pipelines, but is never stalled).
 
 ===================== ===== ===== ==================================================
 port                  dir   width meaning
@@ -101,7 +101,7 @@ The block holds 8 request credits after a core reset and sends a request only wh
 AHB-Lite
 ~~~~~~~~
 
-The fabric reaches the registers through an AHB-Lite slave port on ``fabric_clk``: inputs ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``, and outputs ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``. An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Every access is handled as a 32-bit access of the word at ``ahb_haddr[11:2]``, whatever ``ahb_hsize`` says. Writes and reads of CTRL, THROTTLE, STATUS and unmapped words finish with no wait state and an OKAY response, also while the core is in reset. Unmapped words read zero and ignore writes, and writes to STATUS and the counters are ignored. A read right after a write of the same word returns the new value. Only a counter read can end with ERROR, as a two-cycle response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high).
+The fabric reaches the registers through an AHB-Lite slave port on ``fabric_clk``: inputs ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``, and outputs ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``. An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Every access is handled as a 32-bit access of the word at ``ahb_haddr[11:2]``, whatever ``ahb_hsize`` says. Writes and reads of CTRL, THROTTLE, STATUS and unmapped words, and counter writes, finish with no wait state and an OKAY response, also while the core is in reset. Unmapped words read zero and ignore writes, and writes to STATUS and the counters are ignored. A read right after a write of the same word returns the new value. Only a counter read can end with ERROR, as a two-cycle response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high).
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,12 +135,12 @@ offset        name         access contents
 Bits not listed read zero and ignore writes.
 
 - ENABLE lets committed loads look up and train the pair table. With ENABLE low no new lookup or training starts, while the window keeps its contents up to date and probes, fills, promotes and demand lookups already under way go on.
-- ISSUE_GAP is the number of idle cycles that the queue leaves between two probes that it loads into the probe output stage (0: one probe a cycle). With ``l1_probe_ready`` high it is the gap between probes on the port. After back-pressure, two probes already in the stage can go out back to back.
+- ISSUE_GAP is the number of idle cycles that the queue leaves between two probes that it loads into the probe output stage (0: one probe a cycle). With ``l1_probe_ready`` high it is the gap between probes on the port. After back-pressure, two probes already in the stage can go out back to back. The idle count is compared with the current ISSUE_GAP in every cycle, so a new value also applies to a gap already running.
 - L2_LIMIT is the most L2 requests outstanding at once (requested, and not both beats filled). Values 0 and 9 to 15 act as 8. The credits bound it too.
 - CORE_RESET is high while the core logic is in reset, as seen in the fabric domain.
 - TABLE_READY is high once the sweep of the pair table after a core reset has ended.
 
-CTRL and THROTTLE reach the core domain through two-flop synchronizers, so a write takes effect three to four core cycles after its data phase. A multi-bit field may show a mix of its old and new bits for one core cycle. Each of them is a rate or a bound, so a mixed value for one cycle has no further effect.
+CTRL and THROTTLE reach the core domain through two-flop synchronizers. The core logic first uses the new value of a write at the third or fourth rising edge of ``core_clk`` after the fabric edge that ends its data phase. A multi-bit field may show a mix of its old and new bits for one core cycle. Each of them is a rate or a bound, so a mixed value for one cycle has no further effect.
 
 Event counters
 ~~~~~~~~~~~~~~
@@ -152,7 +152,7 @@ n   name             counts
 === ================ =====================================================================
 0   SEARCH_MATCH     committed loads whose window search found a producer
 1   CANDIDATE        lookups that found a trained producer row and offered a line to the queue
-2   BANK_DROP        table lookups, training reads and training writes that lost their bank
+2   BANK_DROP        table lookups, training reads and training writes that lost their bank (once for an access that both lanes share)
 3   PROBE            probes transferred to the L1
 4   L2_REQUEST       L2 requests sent
 5   PREFETCH_DROP    candidates dropped (queue full or duplicate line) and miss answers dropped (no buffer entry, or an invalidation used the tag port)
@@ -198,7 +198,7 @@ Invalidation against a fill, a demand hit or a promote
     A demand lookup that compares in the same cycle as the invalidation is ordered first: it hits and the entry becomes stale. Later lookups miss a stale or dropping entry. An invalidation that meets a pending entry in the cycle that its request is sent treats it as sent. The L1 applies every invalidation of X that it receives from the cycle of its own lookup of X until the last promote beat of X to the promoted line: the promoted data serves only the lookups made before the invalidation, and is not kept as a valid L1 line.
 
 A fill against a promote at the buffer SRAM
-    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. An entry is due for promotion from the cycle after it is both filled and hit until it is freed. A request picked in the first cycle that an entry is due is still sent, and from the next cycle on no request is picked while any entry is due. For a lookup on the ports in cycle n that hits a filled line, ``l2_req_valid`` can therefore be high in cycle n + 3 and is low from cycle n + 4 until the promotes are done. Requests picked earlier are filled as usual. The order of promotes of different lines is free.
+    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. An entry is due for promotion from the cycle after it is both filled and hit up to and including the cycle in which the L1 takes its second promote beat. A request picked in the first cycle that an entry is due is still sent, and from the next cycle on no request is picked while any entry is due. When the L1 takes the second beat of the last due line in cycle p, picks resume in cycle p + 2. For a lookup on the ports in cycle n that hits a filled line, ``l2_req_valid`` can therefore be high in cycle n + 3, is low from cycle n + 4, and can be high again from cycle p + 3. Requests picked earlier are filled as usual. The order of promotes of different lines is free.
 
     With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port by cycle max(h + 18, f + 21) + 5k, where h is the cycle in which its hit is on ``demand{i}_hit`` and f the cycle in which the line's last fill beat is on the ports (for a line filled before its lookup, by h + 18 + 5k). The entry is due from cycle max(h - 1, f + 2), and k is the number of other lines with a promote beat offered from that cycle until this promote's first beat. k is at most 31, so a promote is offered within 173 cycles of its hit or 176 of its last fill beat, whichever is later, and within 18 or 21 when no other line is promoted meanwhile. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
 
@@ -216,10 +216,10 @@ Resets
 Each reset passes a two-flop synchronizer in its own domain. The logic of a domain is in reset from the third rising edge of its clock at which its reset input is sampled low, until the second rising edge at which it is sampled high. The first transfer taken at the domain's ports is the one sampled at the third rising edge at which the reset is high. No port takes a transfer while the logic behind it is in reset: inputs are ignored, and ``l1_probe_valid``, ``l1_fill_valid``, ``l2_req_valid``, ``demand{i}_hit`` and ``ahb_hresp`` are low.
 
 Core reset alone
-    The window, the queue, the buffer's tags and states, the promote and probe output stages, the credits (back to 8), the snapshot handshake's echo bit and the event counters are cleared. The snapshot register keeps its value. Outstanding probes, L2 requests and fills are forgotten, because the L1 and L2 share ``core_rst_n`` and clear their side too. After the reset the pair table is swept for 256 cycles, writing every set invalid, since the SRAMs power up with random contents. During the sweep lookups and training are dropped (not counted), and window searches and writes go on. TABLE_READY rises after it. The fabric domain keeps a core-in-reset flag, driven by a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``. While the flag is set, STATUS.CORE_RESET reads 1, a counter read ends at once with an ERROR response and starts no handshake, a counter read already waiting ends with ERROR, and the fabric side's request bit returns to its reset value. The core side's echo is delayed by one more ``fabric_clk`` stage than the flag, so the flag is seen first. The registers keep their values.
+    The window, the queue, the buffer's tags and states, its replacement and request pointers (back to entry 0, which decides the ``l2_req_id`` of the first requests), the promote and probe output stages, the credits (back to 8), the snapshot handshake's echo bit and the event counters are cleared. The snapshot register keeps its value. Outstanding probes, L2 requests and fills are forgotten, because the L1 and L2 share ``core_rst_n`` and clear their side too. The pair table is then swept, writing every set invalid, since the SRAMs power up with random contents. The sweep takes the 256 cycles that begin with the first cycle in which the ports take a transfer. A commit in the first 255 of them is not looked up, and one in the first 254 trains nothing. Neither drop is counted, and window searches and writes go on. TABLE_READY rises after it. The fabric domain keeps a core-in-reset flag, driven by a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``. While the flag is set, STATUS.CORE_RESET reads 1, a counter read ends at once with an ERROR response and starts no handshake, a counter read already waiting ends with ERROR, and the fabric side's request bit returns to its reset value. The core side's echo is delayed by one more ``fabric_clk`` stage than the flag, so the flag is seen first. The registers keep their values.
 
 Fabric reset alone
-    CTRL, THROTTLE, the fabric side of the snapshot handshake except the counter index, and the AHB state return to their reset values. ENABLE reaches the core domain low three to four cycles later, so new lookups and training stop while the traffic already under way drains. The counters keep counting. During the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires, and an address phase is ignored.
+    CTRL, THROTTLE, the fabric side of the snapshot handshake except the counter index, and the AHB state return to their reset values. The core logic first uses the reset values of CTRL and THROTTLE at the third or fourth rising edge of ``core_clk`` after the fabric edge at which the fabric logic enters reset. From then on ENABLE is low, so new lookups and training stop while the traffic already under way drains. The counters keep counting. During the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires, and an address phase is ignored.
 
 Scan
 ----

@@ -79,7 +79,7 @@ A queue entry is free, ready (line waiting to be probed), staged (probe in the o
 The walker registers a response at the end of the cycle it is on the ports, selects the entry's line in the next cycle, and handles it in the cycle after that, from registered tag, status and line:
 
 - hit, MSHR hit or reserved status: if the entry is at slot 0 and slot 1 is in use (and not skipped), the entry becomes ready at slot 1's line and keeps its age, so the chain goes on ahead of younger candidates. Otherwise the entry is freed.
-- miss: the line goes to the buffer's shared tag port. If an invalidation has the port, the prefetch is dropped. If the buffer holds the line in any state, the walker treats the answer as a hit. Otherwise the buffer allocates a victim for it, or drops the prefetch when there is none. In both of the last cases the queue entry is freed.
+- miss: the line goes to the buffer's shared tag port. If an invalidation has the port, the prefetch is dropped. If the buffer holds the line in any state, the walker treats the answer as a hit. Otherwise the buffer allocates a victim for it, or drops the prefetch when there is none. In all these cases except the hit the queue entry is freed.
 
 Prefetch buffer
 ~~~~~~~~~~~~~~~
@@ -108,7 +108,7 @@ Promote
     An entry that is filled and hit is promoted: its two rows are read, beat 0 first, into a two-entry output stage, in cycles with no fill write. The lowest such entry goes first. Only one promote is in progress at a time, and it starts when the output stage is empty, because ``l1_fill_ready`` does not reach the start decision. With ready high that is one line every 5 cycles. The entry is free from the cycle after the L1 takes the second beat.
 
 Promote hold
-    A flop (``promote_hold``) is set in the cycle after any entry is due, that is filled and hit and not being freed, and while it is set no pick is sent and no entry is marked requested. The fill beats that can still take the SRAM are then those of the lines already requested, and ``outstanding_count`` keeps them to L2_LIMIT, at most 8, the same as the credits. A fill stream therefore ends within 16 beats, and the promote reads get their cycles.
+    A flop (``promote_hold``) is set in the cycle after any entry is due, and while it is set no pick is sent and no entry is marked requested. An entry is due while it is filled and hit, up to and including the cycle in which the L1 takes its second promote beat. When the L1 takes the second beat of the last due line in cycle p, the hold clears in cycle p + 2, and a request that waited for it is on ``l2_req_valid`` in cycle p + 3. The fill beats that can still take the SRAM are then those of the lines already requested, and ``outstanding_count`` keeps them to L2_LIMIT, at most 8, the same as the credits. A fill stream therefore ends within 16 beats, and the promote reads get their cycles.
 
     The bound, for a lookup on the ports in cycle n that hits a filled entry, with ``l1_fill_ready`` high:
 
@@ -147,7 +147,7 @@ cycle lookup (producer role)                                   training (consume
 A demand lookup is registered at the end of cycle 0, compared with the 32 tags in cycle 1 (with the allocation being written in the same cycle), carried through a flop placed between the buffer tags and the south edge in cycle 2, and leaves through the output flop in cycle 3.
 
 Training forwarding
-    A training read in cycle 2 gets its data in cycle 3. The training one cycle older holds its set in its cycle-4 register, and the one two cycles older wrote in the edge of the read. A training read whose bank and set match either of these does not request the bank, and takes the set in cycle 3 from the younger of the two. The merge is planned in cycle 3 (which way and slot each lane's consumer changes) and applied in cycle 4, which keeps the SRAM read out of the merge logic. A training write that loses its bank is dropped, and its changes travel with the forwarded set into the next training of that set, which writes them. A way is written when any consumer's merge changes it, and a training that changes no way writes nothing and asks for no bank.
+    A training read in cycle 2 gets its data in cycle 3. The training one cycle older holds its set in its cycle-4 register, and the one two cycles older wrote in the edge of the read. A training read whose bank and set match either of these does not request the bank, and takes the set in cycle 3 from the younger of the two. The merge is planned in cycle 3 (which way and slot each lane's consumer changes) and applied in cycle 4, which keeps the SRAM read out of the merge logic. A training write that loses its bank is dropped, and its changes travel with the forwarded set into the next training of that set, which writes them. A way is written when a consumer's merge changes it or when it carries the changes of such a dropped write. A training that does neither writes nothing and asks for no bank.
 
 Reset sweep
     After a core reset a set counter writes zeros into all eight SRAMs, one set a cycle for 256 cycles, and then sets TABLE_READY.
