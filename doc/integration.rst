@@ -62,10 +62,11 @@ Clocks and resets
 Promote ECO
 -----------
 
-The promote ECO is the database for the core top level from release 1.1. Its ports, pins, outline, timing budgets and views are those of the kit-update ECO, and two rules of the interface specification change what the neighbours see ("A fill against a promote at the buffer SRAM" and "Requests in turn"):
+The promote ECO is the database for the core top level from release 1.1. Its ports, pins, outline, timing budgets and views are those of the kit-update ECO, and three rules of the interface specification change what the neighbours see ("A fill against a promote at the buffer SRAM", "Requests in turn" and "Event counters"):
 
 - The L1 can rely on the first beat of every promote, with ``l1_fill_ready`` high, by max(h + 18, f + 21) + 5k cycles, at most 173 cycles after the hit or 176 after the line's last fill beat, whichever is later. Without other promotes meanwhile that is 18 or 21 cycles.
-- The L2 sees no new request from the second cycle after a line becomes due for promotion until the promotes are done. The requests are sent in turn over the buffer's entries, so the order of ``l2_req_id`` differs from release 1.0. Neither changes the credit or fill rules.
+- The L2 sees no new request from the second cycle after a line becomes due for promotion until three cycles after the L1 takes the second promote beat of the last due line. The requests are sent in turn over the buffer's entries, so the order of ``l2_req_id`` differs from release 1.0. Neither changes the credit or fill rules.
+- A counter read that ends before the fabric side sees a core reset returns the count from before the reset. In release 1.0 such a read, ending in the two fabric edges after ``core_rst_n`` falls, could return a mix of the old count and zero with OKAY.
 
 Neighbour rules
 ---------------

@@ -309,11 +309,11 @@ Repair margins
     Setup is repaired to zero slack and hold to 10 ps, after the tree and on global route wires. On the extracted routed wires, slew and hold are repaired first, hold to 5 ps, and each net that this changes is estimated from placement, since the router's guides miss some pins. Every net touched is routed again, and rerouted nets detour round the wires already drawn: in run R9 a repair of 239 cells rerouted 466 nets and took setup from -8.6 ps to -152.6 ps. Setup on the routed wires is therefore repaired last, and only by swapping cells to a faster threshold flavour, which the kit draws with the same metal, so no wire changes (run R9b: -64.7 ps to -0.4 ps with seven swaps). The swaps are chosen in a timing session and made in a session without the router, because the incremental global route that a swap needs in the timing session drops the wires of the nets that it marks. Hold misses left after that route are closed the same way, by moving cells of the failing path to a slower flavour, and a swap stays only if setup holds at every corner (on R12's routed database: -2.1 ps of FF hold to +2.1 ps with four swaps). The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route and routed wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. Slew and setup repair may not, since slew repair in R7 took an HB1xp67 as a load buffer and its 913 ps edge cost 330 ps on one path. The flow repairs setup to zero slack and does not hold the 30 ps kept for the late kit update, so the update's ECO carries its whole loss (48.9 ps of SS setup on the extracted database of run R13b, 40.2 ps on R11). The ECO repairs slew, to 4% under the limit, and hold on the frozen database's extraction under the update, routes the touched nets again and then takes setup back by threshold swaps, as the repair on routed wires does. Resizing for setup before that route was tried and lost far more to the detours of the rerouted nets than it gained (run record "Late kit update and its ECO"). The slew margin is meant for the change that the rerouted nets make to their neighbours' extraction: in run E4, repaired to the limit itself, a net read 314.6 ps before the route and 321.7 ps after it, against 320. In run E6 the margin did not cover it: a net read 297.0 ps before the route and 323.5 ps after it. The ECO therefore ends with a slew swap on the routed wires. The driver of each net whose pins lie within 3% of the limit (310.4 ps) on the extraction of the routed ECO moves to its fastest flavour, which the kit draws with the same metal, so that no wire changes. The swaps are judged together, since judged one at a time each took over a minute of timing update in a trial on a placed database. A swapped cell that lies on a path below the setup floor (the repair's margin, or the figure before the swaps if lower) or the hold floor (zero, or the figure before if lower), or that loads a net of such a path, goes back to its flavour, and the stage fails if the floors still do not hold. In run E7 it swapped one driver, an AO32x1 of the pair table whose five loads read 323.5 ps at SS, to its SLVT flavour, and left no pin over 310.4 ps, with SS setup and FF hold unchanged (run record "Leaf buffers and the ECO's slew margin"). A margin of 30 ps at every repair would add buffers and upsized cells across the block, in the areas where the router is already short.
 
 Promote ECO
-    The promote hold and the request order came after release 1.0. They are carried by a functional ECO on the kit-update ECO's routed database, so the frozen RTL and scripts stay as they are and ``make signoff`` still rebuilds the frozen block and its kit-update ECO as released. ``eco/promote/promote.patch`` changes the buffer RTL and the bench in a copy under ``build/``. The copy is synthesized with the frozen settings, with the update's barred cells left out.
+    The promote hold, the request order and the snapshot that no core reset changes came after release 1.0. They are carried by a functional ECO on the kit-update ECO's routed database, so the frozen RTL and scripts stay as they are and ``make signoff`` still rebuilds the frozen block and its kit-update ECO as released. ``eco/promote/promote.patch`` (buffer RTL and bench) and then ``eco/promote/snapshot.patch`` (registers RTL and bench) are applied to a copy under ``build/``. The hold clears the request select's allowed term, so every use of the pick keeps its release 1.0 form and only the pick itself changes. The copy is synthesized with the frozen settings, with the update's barred cells left out and the pick (``request_pick``) kept as a net. The frozen RTL is synthesized once more with the same net kept, only to find the old pick in the database.
 
-    The patch stage links that netlist and compares it with the database. Every data input of a register, clock gate and macro, and every output port, gets a 4,096-bit simulation word from random values at the registers, macros and input ports. The values are drawn with a probability of one from 1/128 to 127/128, and in some segments as one shared word with a few bits flipped, so that priority chains and wide compares see both outcomes. An endpoint whose word differs, or whose cone reaches a register that the database lacks, has changed. Its fan-in cone is copied from the patched netlist back to nets of the database that a SAT proof (Glucose, over the same register, macro and port variables) shows equal. A net that reaches a new register is always copied. Gates that no longer drive anything are removed. Each new flop becomes the database's scan flop, takes the clock leaf and scan enable of the first changed register, and joins that register's chain right after it. Each new cell starts at the mean of its placed neighbours.
+    The patch stage links both netlists and compares them with the database. Every net gets a 4,096-bit simulation word from random values at the registers, macros and input ports. The values are drawn with a probability of one from 1/128 to 127/128, and in some segments as one shared word with a few bits flipped, so that priority chains and wide compares see both outcomes. Copying every changed cone would copy the whole 42-bit request line multiplexer behind the pick (1,794 cells in run PR1). Instead, the database nets that carry the old pick or its complement are found by their words and a SAT proof against the reference synthesis, and each is driven from a copy of the new pick through a buffer or inverter in its old driver's place. The database is then compared as it will be after that change, so the multiplexer, the identifier encoder and the request marks behind the pick stay. An endpoint (a data input of a register, clock gate or macro, or an output port) whose word differs has changed. One whose cone reaches a new register or a redriven pick stays unchanged only with a SAT proof. A changed endpoint's fan-in cone is copied from the patched netlist back to database nets that a SAT proof (Glucose, over the same register, macro and port variables) shows equal. The new pick is copied first, and its copy uses no net behind the old pick. Gates that no longer drive anything are removed. Each new flop becomes the database's scan flop, takes the clock leaf and scan enable of the first changed register, and joins that register's chain right after it. Each new cell starts at the mean of its placed neighbours.
 
-    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO. A change that neither moves an endpoint's word nor reaches a new register would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
+    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO. A change that moves no endpoint's word outside the proven cones would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
 
 Sizes and margins
 -----------------

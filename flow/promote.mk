@@ -1,7 +1,8 @@
 # PROMOTE ECO
 # The promote hold and the request order of the interface specification,
-# carried onto the kit-update ECO's routed database. The RTL and bench
-# change is eco/promote/promote.patch, applied to a copy of rtl/ and tb/.
+# and the snapshot that no core reset changes, carried onto the kit-update
+# ECO's routed database. The RTL and bench changes are eco/promote/promote.patch
+# and then eco/promote/snapshot.patch, applied to a copy of rtl/ and tb/.
 PROMOTE_BUILD = build/l1d_prefetch_promote
 PROMOTE_SRC = $(PROMOTE_BUILD)/src
 PROMOTE_START = $(ECO_BUILD)/eco_final.odb
@@ -15,26 +16,35 @@ PROMOTE_VIEWS_DIR = $(PROMOTE_BUILD)/views
 promote-src: $(PROMOTE_SRC)/patched
 
 # PATCHED SOURCES
-$(PROMOTE_SRC)/patched: eco/promote/promote.patch $(wildcard rtl/*.sv tb/*)
+PROMOTE_PATCHES = eco/promote/promote.patch eco/promote/snapshot.patch
+
+$(PROMOTE_SRC)/patched: $(PROMOTE_PATCHES) $(wildcard rtl/*.sv tb/*)
 	rm -rf $(PROMOTE_SRC)
 	mkdir -p $(PROMOTE_SRC)
 	cp -r rtl tb $(PROMOTE_SRC)/
-	patch -p1 -s -d $(PROMOTE_SRC) < eco/promote/promote.patch
+	for file in $(PROMOTE_PATCHES); do patch -p1 -s -d $(PROMOTE_SRC) < $$file || exit 1; done
 	touch $@
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as the frozen block, with the update's
-# barred cells left out.
+# barred cells left out. The request select's pick is kept as a net, here
+# and in a synthesis of the frozen RTL that serves only to find the old
+# pick in the database.
+PROMOTE_SELECT = prefetch_buffer/request_pick
+PROMOTE_SELECT_NET = u_prefetch_buffer/request_pick
+PROMOTE_REFERENCE = $(PROMOTE_BUILD)/reference
+
 promote-synth: $(PROMOTE_SRC)/patched $(KIT_UPDATE)/kit_update.rpt
 	$(MAKE) --no-print-directory synth DESIGN_JSON=eco/promote/design.json SYNTH_OUT=$(PROMOTE_BUILD) \
-	  SYNTH_DONT_USE_FILE=$(KIT_UPDATE)/dont_use.txt
+	  SYNTH_DONT_USE_FILE=$(KIT_UPDATE)/dont_use.txt SYNTH_KEEP=$(PROMOTE_SELECT)
+	$(MAKE) --no-print-directory synth SYNTH_OUT=$(PROMOTE_REFERENCE) SYNTH_KEEP=$(PROMOTE_SELECT)
 
 
 # PATCH
 # The patched netlist is linked on the kit's views, the changed registers'
 # fan-in cones are copied into the kit-update ECO's routed database and the
 # dead gates swept. New flops join the scan chains.
-PROMOTE_PATCH_INPUTS = $(PROMOTE_BUILD)/1_synth.v $(PROMOTE_START) $(ECO_BUILD)/eco_final.spef \
+PROMOTE_PATCH_INPUTS = $(PROMOTE_BUILD)/1_synth.v $(PROMOTE_REFERENCE)/1_synth.v $(PROMOTE_START) $(ECO_BUILD)/eco_final.spef \
   $(FLOW_BUILD)/scan_chains.txt flow/promote_link.tcl flow/promote_patch.py scripts/scan_shift.py
 
 $(PROMOTE_BUILD)/promote_patch.inputs: promote-synth flow-force
@@ -49,7 +59,10 @@ $(PROMOTE_BUILD)/promote_patch.odb: $(PROMOTE_BUILD)/promote_patch.inputs
 	@mkdir -p $(PROMOTE_REPORTS) $(PROMOTE_BUILD)/logs
 	@$(call flow_run,promote_link,NETLIST=$(PROMOTE_BUILD)/1_synth.v OUTPUT=$(PROMOTE_BUILD)/patched_netlist.odb \
 	  $(OPENROAD) -no_init -exit flow/promote_link.tcl)
+	@$(call flow_run,promote_link_reference,NETLIST=$(PROMOTE_REFERENCE)/1_synth.v OUTPUT=$(PROMOTE_BUILD)/reference_netlist.odb \
+	  $(OPENROAD) -no_init -exit flow/promote_link.tcl)
 	@$(call flow_run,promote_patch,INPUT=$(PROMOTE_START) PATCHED=$(PROMOTE_BUILD)/patched_netlist.odb OUTPUT=$@.part \
+	  REFERENCE=$(PROMOTE_BUILD)/reference_netlist.odb SELECT_NETS=$(PROMOTE_SELECT_NET) \
 	  REPORT_DIR=$(PROMOTE_REPORTS) CHAINS_IN=$(FLOW_BUILD)/scan_chains.txt CHAINS_OUT=$(PROMOTE_BUILD)/scan_chains.txt \
 	  SPEF=$(ECO_BUILD)/eco_final.spef SPEF_OUT=$(PROMOTE_BUILD)/promote_kept.spef $(OPENROAD) -python -exit flow/promote_patch.py)
 	mv $@.part $@

@@ -83,10 +83,10 @@ def register_key(name):
 
 
 class Signatures:
-    def __init__(self, block, models):
+    def __init__(self, block, models, fixed=None):
         self.block = block
         self.models = models
-        self.values = {}
+        self.values = dict(fixed or {})
 
     def source(self, iterm):
         inst = iterm.getInst()
@@ -156,10 +156,11 @@ class Signatures:
 class Proofs:
     BUDGET = 200000
 
-    def __init__(self, models):
+    def __init__(self, models, free=None):
         from pysat.solvers import Glucose4
         self.solver = Glucose4()
         self.models = models
+        self.free = free or {}
         self.count = 0
         self.sources = {}
         self.nets = {}
@@ -219,6 +220,12 @@ class Proofs:
             if key in self.nets:
                 stack.pop()
                 continue
+            if tag == "old" and current.getId() in self.free:
+                pnet, inverted = self.free[current.getId()]
+                select = self.literal("new", pnet)
+                self.nets[key] = -select if inverted else select
+                stack.pop()
+                continue
             driver = driver_of(current)
             if driver is None:
                 self.nets[key] = self.source(f"undriven {current.getName()}")
@@ -256,9 +263,11 @@ class Proofs:
             stack.pop()
         return self.nets[(tag, net.getId())]
 
-    def equal(self, new_net, old_net):
-        left = self.literal("new", new_net)
+    def equal(self, new_net, old_net, new_tag="new", inverted=False):
+        left = self.literal(new_tag, new_net)
         right = self.literal("old", old_net)
+        if inverted:
+            right = -right
         if left == right:
             self.proved += 1
             return True
@@ -371,11 +380,20 @@ def main():
     odb.read_db(patched_db, patched_path)
     patched = patched_db.getChip().getBlock()
 
+    select_names = os.environ.get("SELECT_NETS", "").split()
+    reference = None
+    if select_names:
+        reference_db = odb.dbDatabase.create()
+        odb.read_db(reference_db, os.environ["REFERENCE"])
+        reference = reference_db.getChip().getBlock()
+
     # CELL MODELS
     settings = read_settings()
     standard, macros = liberty_files(os.environ["FLOW_HOME"], settings)
     wanted = {inst.getMaster().getName() for inst in block.getInsts()}
     wanted |= {inst.getMaster().getName() for inst in patched.getInsts()}
+    if reference is not None:
+        wanted |= {inst.getMaster().getName() for inst in reference.getInsts()}
     cells = read_liberty(standard, wanted)
     models = {}
     for name in wanted:
@@ -390,20 +408,84 @@ def main():
             raise PatchError(f"{name} has no Liberty view")
         models[name] = CellModel(cells[name])
 
-    old = Signatures(block, models)
+    # SELECT NETS
+    # Where the patch changes only the select of a multiplexer, copying the
+    # cones would copy the whole multiplexer. The select nets of the frozen
+    # RTL are found in the database by their words and proofs against a
+    # synthesis of the frozen RTL that keeps them by name. Each is then
+    # driven from a copy of the patched select, and the database is compared
+    # as it will be after that, so the multiplexer behind it stays.
     new = Signatures(patched, models)
+    redrive = {}
+    old_select = {}
+    new_select = []
+    if select_names:
+        plain = Signatures(block, models)
+        by_plain = {}
+        for net in signal_nets(block):
+            by_plain.setdefault(plain.net(net), []).append(net)
+        reference_words = Signatures(reference, models)
+        reference_proofs = Proofs(models)
+        reference_nets = {net.getName().replace("\\", ""): net for net in signal_nets(reference)}
+        for pnet in sorted(signal_nets(patched), key=lambda net: net.getName()):
+            name = pnet.getName().replace("\\", "")
+            if not any(re.fullmatch(re.escape(base) + r"\[\d+\]", name) for base in select_names):
+                continue
+            rnet = reference_nets.get(name)
+            if rnet is None:
+                raise PatchError(f"select net {name} is not in the reference netlist")
+            value = reference_words.net(rnet)
+            candidates = [(net, False) for net in by_plain.get(value, [])]
+            candidates += [(net, True) for net in by_plain.get(~value & MASK, [])]
+            proven = [(net, inverted) for net, inverted in candidates
+                      if reference_proofs.equal(rnet, net, "reference", inverted)]
+            if not proven:
+                print(f"select net {name}: no net of the database carries the frozen one")
+                continue
+            for net, inverted in proven:
+                redrive[net.getId()] = (pnet, inverted)
+                old_select[net.getId()] = net
+            new_select.append(pnet)
+        if not new_select:
+            raise PatchError(f"no select net {select_names} of the patched netlist is in the database")
+        print(f"select nets: {len(new_select)} patched, {len(old_select)} in the database")
+    fixed_words = {}
+    for net_id, (pnet, inverted) in redrive.items():
+        fixed_words[net_id] = ~new.net(pnet) & MASK if inverted else new.net(pnet)
+    old = Signatures(block, models, fixed_words)
+
+    # Database nets behind a redriven select net, which the new select's own
+    # copy must not use.
+    behind = set(redrive)
+    frontier = list(old_select.values())
+    while frontier:
+        net = frontier.pop()
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            model = models.get(inst.getMaster().getName())
+            if inst.getMaster().isBlock() or model is None or model.sequential:
+                continue
+            for pin in inst.getITerms():
+                other = pin.getNet() if pin.isOutputSignal() else None
+                if other is not None and other.getId() not in behind:
+                    behind.add(other.getId())
+                    frontier.append(other)
+
     by_word = {}
     for net in sorted(signal_nets(block), key=lambda net: net.getName()):
         by_word.setdefault(old.net(net), net)
 
     # CHANGED ENDPOINTS
-    # An endpoint changes when its word differs, or when its cone reaches a
-    # register that the database lacks, since a difference behind a wide
-    # compare can escape the words. A change that does neither is left to
-    # the sign-off equivalence check to find.
+    # An endpoint changes when its word differs. Where its cone reaches a
+    # register that the database lacks or a redriven select, a difference
+    # behind a wide compare can escape the words, so equal words stand only
+    # with a proof. Any other change is left to the sign-off equivalence
+    # check to find.
     old_ends = endpoints(block, models)
     new_ends = endpoints(patched, models)
-    proofs = Proofs(models)
+    proofs = Proofs(models, redrive)
     old_registers = {key[0] for key in old_ends}
     fresh = set()
     for inst in patched.getInsts():
@@ -452,7 +534,9 @@ def main():
             added_registers.append(iterm.getInst())
             continue
         old_net = old_ends[key].getNet()
-        if old_net is None or old.net(old_net) != new.net(net) or reaches(net):
+        if old_net is None or old.net(old_net) != new.net(net):
+            changed.append(key)
+        elif (reaches(net) or old_net.getId() in behind) and not proofs.equal(net, old_net):
             changed.append(key)
     missing = [key for key in missing if key[0] not in {register_key(inst.getName()) for inst in added_registers}]
     if missing:
@@ -482,6 +566,7 @@ def main():
 
     net_map = {}
     added_insts = []
+    removed = []
     touched = set()
     counter = [0]
 
@@ -507,19 +592,23 @@ def main():
         net_map[pinst.findITerm("QN").getNet().getId()] = output_net
 
     # CONE COPY
-    # A patched net whose word some database net has maps to that net, and
-    # the gates behind every other net are copied in. A net that reaches a
-    # new register is always copied, whatever its word.
+    # A patched net maps to the database net with its word once a proof
+    # shows them equal, and the gates behind every other net are copied in.
+    # The new select is always copied first, and its copy uses no net behind
+    # the old select, which it will drive.
     copied = {}
+    select_ids = {pnet.getId() for pnet in new_select}
+    restricted = [True]
 
     def map_net(pnet):
         if pnet.getId() in net_map:
             return net_map[pnet.getId()]
-        signature = new.net(pnet)
-        if signature in by_word and not reaches(pnet) and proofs.equal(pnet, by_word[signature]):
-            net_map[pnet.getId()] = by_word[signature]
-            touched.add(by_word[signature].getName())
-            return by_word[signature]
+        match = by_word.get(new.net(pnet))
+        if match is not None and pnet.getId() not in select_ids and not (restricted[0] and match.getId() in behind) \
+                and proofs.equal(pnet, match):
+            net_map[pnet.getId()] = match
+            touched.add(match.getName())
+            return match
         driver = driver_of(pnet)
         if driver is None or isinstance(driver, odb.dbBTerm):
             raise PatchError(f"patched net {pnet.getName()} matches no net of the database")
@@ -542,6 +631,10 @@ def main():
                 inst.findITerm(pin).connect(map_net(pinst.findITerm(pin).getNet()))
         return net_map[pnet.getId()]
 
+    for pnet in new_select:
+        map_net(pnet)
+    restricted[0] = False
+
     old_nets = []
     for key in changed:
         target = old_ends[key]
@@ -554,6 +647,39 @@ def main():
         touched.add(replacement.getName())
     for name, (inst, pinst, neighbour) in register_map.items():
         inst.findITerm("D").connect(map_net(pinst.findITerm("D").getNet()))
+
+    # REDRIVEN SELECT NETS
+    # Each select net of the database gets a buffer or inverter of the new
+    # select in its old driver's place. A buffer or inverter that already
+    # follows another net of the same select keeps its input.
+    fixed = {}
+    freed_inputs = []
+    redriven = 0
+    for net_id, net in sorted(old_select.items(), key=lambda item: item[1].getName()):
+        pnet, inverted = redrive[net_id]
+        driver = driver_of(net)
+        if driver is None or isinstance(driver, odb.dbBTerm):
+            raise PatchError(f"select net {net.getName()} has no driving cell")
+        inst = driver.getInst()
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        if len(inputs) == 1 and inputs[0].getId() in redrive and redrive[inputs[0].getId()][0].getId() == pnet.getId():
+            continue
+        if any(iterm.getNet() is not None and iterm.getNet().getId() != net_id
+               for iterm in inst.getITerms() if iterm.isOutputSignal()):
+            raise PatchError(f"{inst.getName()} drives a select net and another net")
+        pick = net_map[pnet.getId()]
+        counter[0] += 1
+        cell = odb.dbInst_create(block, find_master("INVx2_ASAP7_75t_L" if inverted else "BUFx2_ASAP7_75t_L"),
+                                 f"{NEW_PREFIX}{counter[0]}")
+        added_insts.append(cell)
+        fixed[cell.getName()] = location(inst)
+        freed_inputs += [other.getName() for other in inputs]
+        removed.append(f"{inst.getName()} {inst.getMaster().getName()}")
+        odb.dbInst_destroy(inst)
+        cell.findITerm("A").connect(pick)
+        cell.findITerm("Y").connect(net)
+        touched.update({net.getName(), pick.getName()})
+        redriven += 1
 
     # SCAN STITCH
     # A new flop goes into its neighbour's chain right after it: it takes the
@@ -588,9 +714,8 @@ def main():
 
     # SWEEP
     # Gates whose outputs no longer reach anything are removed, back from
-    # the endpoints' old nets.
-    removed = []
-    work = [net.getName() for net in old_nets if net is not None]
+    # the endpoints' old nets and the replaced select drivers' inputs.
+    work = [net.getName() for net in old_nets if net is not None] + freed_inputs
     while work:
         net = block.findNet(work.pop())
         if net is None:
@@ -614,23 +739,26 @@ def main():
             touched.add(net.getName())
             continue
         inputs = [iterm.getNet().getName() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
-        removed.append(f"{inst.getName()} {inst.getMaster().getName()}")
+        if inst.getName().startswith(NEW_PREFIX):
+            added_insts[:] = [cell for cell in added_insts if cell.getId() != inst.getId()]
+            fixed.pop(inst.getName(), None)
+        else:
+            removed.append(f"{inst.getName()} {inst.getMaster().getName()}")
         touched.discard(net.getName())
         odb.dbInst_destroy(inst)
         odb.dbNet_destroy(net)
         work.extend(inputs)
 
     # PLACEMENT
-    # Each new cell starts at the mean of the placed cells on its nets, in a
-    # few rounds so that cells between new cells settle too. Legalization
-    # with every other cell locked follows in the next stage. This stacks a
-    # copied multiplexer on a few spots, which the router struggles with
-    # (run PR1), but the nearest freed places (PR2), the places of the
-    # removed cells that share inputs (PR3) and the global placer with every
-    # other cell locked (PR4) all left setup far worse.
-    placed = {}
+    # A redriven select's buffer or inverter takes its old driver's place.
+    # Every other new cell starts at the mean of the placed cells on its
+    # nets, in a few rounds so that cells between new cells settle too.
+    # Legalization with every other cell locked follows in the next stage.
+    placed = dict(fixed)
     for round_index in range(6):
         for inst in added_insts:
+            if inst.getName() in fixed:
+                continue
             points = []
             for iterm in inst.getITerms():
                 net = iterm.getNet()
@@ -669,6 +797,7 @@ def main():
         handle.write(f"registers added: {len(register_map)}\n")
         handle.write(f"cells added: {len(added_insts)}\n")
         handle.write(f"cells removed: {len(removed)}\n")
+        handle.write(f"select nets redriven: {redriven}\n")
         handle.write(f"nets touched: {len(touched)}\n")
         handle.write(f"proofs: {proofs.proved} equal, {proofs.refuted} differ, {proofs.undecided} undecided\n")
         for key in changed:

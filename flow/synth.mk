@@ -12,7 +12,7 @@ SYNTH_THREADS ?= 4
 
 SYNTH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_SCRIPTS = flow/synth.tcl $(SYNTH_ABC_SCRIPT) $(DESIGN_JSON)
-SYNTH_SETTINGS = $(SYNTH_TOP) | $(SYNTH_VT) | $(SYNTH_PERIOD_PS) | $(SYNTH_UNITS) | $(FLOW_HOME)$(if $(SYNTH_DONT_USE_FILE), | $(shell cat $(SYNTH_DONT_USE_FILE)))
+SYNTH_SETTINGS = $(SYNTH_TOP) | $(SYNTH_VT) | $(SYNTH_PERIOD_PS) | $(SYNTH_UNITS) | $(FLOW_HOME)$(if $(SYNTH_DONT_USE_FILE), | $(shell cat $(SYNTH_DONT_USE_FILE)))$(if $(SYNTH_KEEP), | keep $(SYNTH_KEEP))
 
 .PHONY: synth synth-timing synth-inputs
 
@@ -33,7 +33,7 @@ $(SYNTH_OUT)/1_synth.stamp: synth-inputs
 $(SYNTH_OUT)/1_synth.v: $(SYNTH_OUT)/1_synth.stamp
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_FILES="$(SYNTH_FILES)" SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT) SYNTH_UNITS="$(SYNTH_UNITS)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) YOSYS_MAX_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
+	SYNTH_THREADS=$(SYNTH_THREADS) YOSYS_MAX_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp $(if $(SYNTH_KEEP),SYNTH_KEEP="$(SYNTH_KEEP)") \
 	yosys -q -l $(SYNTH_OUT)/1_synth.log -c flow/synth.tcl
 
 $(SYNTH_OUT)/synth_cells.rpt: $(SYNTH_OUT)/1_synth.v scripts/cell_count.py

@@ -47,6 +47,14 @@ read_slang --top $top --threads $::env(SYNTH_THREADS) --keep-hierarchy --ignore-
 setattr -unset init
 hierarchy -check -top $top
 
+# An ECO's netlists keep the nets that its patch stage rewires, as unit/wire.
+if {[info exists ::env(SYNTH_KEEP)]} {
+  foreach item $::env(SYNTH_KEEP) {
+    lassign [split $item /] unit wire
+    setattr -set keep 1 "$unit\$*/w:$wire"
+  }
+}
+
 # UNITS
 # read_slang gives every instance a module of its own, named unit$path.
 # The units and wrappers keep their hierarchy and the rest is flattened.

@@ -103,13 +103,13 @@ reason = "the end of the table sweep, read in STATUS"
 scheme = "qualified"
 from = ["u_prefetch_regs.counter_index"]
 to = ["u_prefetch_regs.snapshot"]
-reason = "the counter index is a fabric register that holds while a request is out; the snapshot's clock gate opens on the synchronized request"
+reason = "the counter index is a fabric register that changes when a read starts or a fabric reset clears it, and the snapshot's clock gate opens on the synchronized request; a fabric reset that clears the index while the core samples it aborts the read, and that snapshot is never read, because the reset lasts longer than the handshake's return (Interface, Clocks, resets and scan)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_prefetch_regs.snapshot"]
 to = ["u_prefetch_regs.ahb_hrdata"]
-reason = "the snapshot holds until the next request; the read data takes it when the synchronized echo equals the request bit"
+reason = "the snapshot holds from its load until the next request or a core reset, and the read data takes it when the synchronized echo equals the request bit; a read that ends in the two fabric edges after core_rst_n falls, before the core-in-reset flag reaches the fabric logic, can take it while the reset clears it and return a mix of the old count and zero with OKAY, which the promote ECO removes (Plan, Registers and the snapshot handshake)"
 
 # POWER AND IR DROP
 # The specification takes each SRAM as 3 mW for the IR analysis.

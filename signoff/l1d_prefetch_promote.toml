@@ -104,13 +104,13 @@ reason = "the end of the table sweep, read in STATUS"
 scheme = "qualified"
 from = ["u_prefetch_regs.counter_index"]
 to = ["u_prefetch_regs.snapshot"]
-reason = "the counter index is a fabric register that holds while a request is out; the snapshot's clock gate opens on the synchronized request"
+reason = "the counter index is a fabric register with no reset that changes only when a read starts, so it holds while a request is out, also through a fabric reset; the snapshot's clock gate opens on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_prefetch_regs.snapshot"]
 to = ["u_prefetch_regs.ahb_hrdata"]
-reason = "the snapshot holds until the next request; the read data takes it when the synchronized echo equals the request bit"
+reason = "the snapshot has no reset and is loaded only at the core edge after a cycle with a request and no core reset, so it holds until the next request, also through a core reset (assertion snapshot_hold); the read data takes it when the synchronized echo equals the request bit"
 
 # POWER AND IR DROP
 # The specification takes each SRAM as 3 mW for the IR analysis.
