@@ -200,6 +200,22 @@ H5   The 16 beats rest on ``outstanding_count`` falling only in the   The plan s
      cycle of a line's last write, which was not written down.                                                                                 credits)
 ==== ================================================================ ======================================================================== ==========================================
 
+Counter snapshot across a reset
+-------------------------------
+
+A zero-delay simulation shows one of the two whole values, so the case was found in the structure and the timing of the crossing, and the fix was worked through the reset timing of the interface specification ("Resets") at the rated clocks.
+
+==== ================================================================ ======================================================================== ==========================================
+id   failing case                                                     fix                                                                      covered by
+==== ================================================================ ======================================================================== ==========================================
+K1   A counter read whose echo has arrived when a core reset starts   The snapshot and the counter index have no reset, and the snapshot loads assertion snapshot_hold; bench
+     ends at the second fabric edge after core_rst_n falls, while the only at the edge after a cycle with a request and no core reset, so it   test=core_reset,then=snapshot_reset (192
+     core reset clears the snapshot from the third core edge after    holds through a core reset, and the index through a fabric reset.        reads with an 8-cycle core reset at every
+     the fall. The read data takes a snapshot in mid-change and       (serious, in release 1.0)                                                offset)
+     returns a mix of the old count and zero with OKAY, or a
+     metastable bit.
+==== ================================================================ ======================================================================== ==========================================
+
 Not taken
 ---------
 

@@ -125,3 +125,11 @@ macro_mw.fakeram7_64x256 = 3.0
 name = "promote_rule_1_0"
 build = "sh tests/cases/promote_rule_1_0.sh build/l1d_prefetch_promote/src/rtl/prefetch_buffer.sv"
 fails = "bench"
+
+# The release 1.0 snapshot put back in the patched copy: the core reset
+# clears the snapshot, which the snapshot_hold assertion and the
+# snapshot_reset test catch.
+[[fault]]
+name = "snapshot_reset_1_0"
+build = "sh tests/cases/snapshot_reset_1_0.sh build/l1d_prefetch_promote/src/rtl/prefetch_regs.sv"
+fails = "bench"

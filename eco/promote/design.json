@@ -51,7 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +then=promote_bound",
-      "+test=core_reset",
+      "+test=core_reset +then=snapshot_reset",
       "+test=fabric_reset",
       "+test=backpressure",
       "+test=evict_race",
