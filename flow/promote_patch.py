@@ -600,6 +600,26 @@ def main():
     select_ids = {pnet.getId() for pnet in new_select}
     restricted = [True]
 
+    def passes_through(pinst, pin):
+        model = models[pinst.getMaster().getName()]
+        text = model.texts[pin].replace(" ", "").strip("()")
+        if len(model.inputs) != 1 or text not in (model.inputs[0], "!" + model.inputs[0]):
+            return None
+        source = pinst.findITerm(model.inputs[0]).getNet()
+        if text == model.inputs[0]:
+            return source
+        inner = driver_of(source)
+        if inner is None or isinstance(inner, odb.dbBTerm):
+            return None
+        inner_inst = inner.getInst()
+        inner_model = models.get(inner_inst.getMaster().getName())
+        if inner_model is None or inner_model.sequential or inner_inst.getMaster().isBlock():
+            return None
+        inner_text = inner_model.texts[inner.getMTerm().getName()].replace(" ", "").strip("()")
+        if len(inner_model.inputs) == 1 and inner_text == "!" + inner_model.inputs[0]:
+            return inner_inst.findITerm(inner_model.inputs[0]).getNet()
+        return None
+
     def map_net(pnet):
         if pnet.getId() in net_map:
             return net_map[pnet.getId()]
@@ -616,6 +636,14 @@ def main():
         model = models[pinst.getMaster().getName()]
         if model.sequential or pinst.getMaster().isBlock():
             raise PatchError(f"patched register {pinst.getName()} output matches no net of the database")
+
+        # The synthesis buffers and inverter pairs of the patched netlist
+        # were sized for its own loads, so the copy takes their inputs and
+        # leaves the buffering to the repair stage.
+        through = passes_through(pinst, driver.getMTerm().getName())
+        if through is not None:
+            net_map[pnet.getId()] = map_net(through)
+            return net_map[pnet.getId()]
         inst = copied.get(pinst.getId())
         if inst is None:
             counter[0] += 1
