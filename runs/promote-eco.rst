@@ -68,7 +68,7 @@ PR2 gave each new cell the nearest place that a removed cell had left. That scat
 
 PR4 unplaced the new cells and ran the global placer incrementally at the flow's density (0.60) with every other cell locked. Tried first on PR1's patched database, it moved the new cells by 72 um on average from their mean positions and moved no other cell. In the run, slew repair inserted 1,124 buffers on 452 nets, and setup repair ended at -1,081.9 ps at SS and -340.0 ps at FF, so it was stopped too. The placer spreads the cells to the target density, which is far lower than the tag area's, and the request line paths stretch across the arm.
 
-The scripts are back at PR1's placement. PR1's router was stopped after the fifth pass of its second session, so no promote database has routed yet.
+The scripts went back to PR1's placement, and PR1's router was stopped after the fifth pass of its second session.
 
 ===== ==================================================== ============== ===================================================
 run   new cells start at                                   SS setup after route
@@ -84,3 +84,54 @@ What follows from it:
 
 - The request order (design review H2) changes the request select's pick, and with it the function of the whole request line multiplexer, so the patch copies 1,794 cells where the hold alone would copy the counters, flags and the request enable. A patch that keeps the old multiplexer and moves its select inputs to the new pick would avoid the copy; the patch stage does not look for such a substitution.
 - Short of that, the copied multiplexer needs a placement with the old one's spread and the new one's wire lengths, for example the global placer held to the tag area's own density, or a region round the old cells.
+
+Rebuilt start databases (R17, E9)
+---------------------------------
+
+The build folder was lost with a change of machine, so ``make eco`` ran on a clean checkout of ``ff82cc3`` with an empty build folder, as the only heavy job. It took 2 h 10 min. Every timing figure equals R16's and E8's: the frozen block reads +6.4 ps of SS setup and +2.0 ps of FF hold, the frozen database under the update -37.8 ps, and the ECO +0.1 ps and +1.5 ps, since the stages run on fixed thread counts. ``ff82cc3`` differs from ``9b78c8b`` in the kit-update ECO's scripts (its procedures moved to a shared file, its own equivalence script removed), which changed none of its results.
+
+Select redrive (PR5, PR6)
+-------------------------
+
+The multiplexer that PR1 copied only follows the pick, so the patch was rewritten to leave it in place. The hold now clears the request select's allowed term, so the pick is empty while a promote is due and every use of the pick keeps its 1.0 form (the bench, coverage and mutants pass as before). The patched netlist and a second synthesis of the frozen RTL both keep ``request_pick`` as a net. The patch stage finds the nets of E9 that carry the old pick or its complement, proves each against the reference synthesis, and drives them from a copy of the new pick through a buffer or inverter in the old driver's place. The database is then compared as it will be after that change. On E9, with the snapshot patch in as well:
+
+::
+
+    select nets: 32 patched, 187 in the database
+    changed endpoints: 68
+    registers added: 6
+    cells added: 728
+    cells removed: 280
+    select nets redriven: 39
+
+The 42 request line and most request id endpoints no longer change, and of the entries' 128 requested, pending, filled and dropping flags only 18 change, so the multiplexer stays where the frozen placement put it. The changed endpoints are the credit and outstanding counts, ``l2_req_valid``, the request clock gate, four id bits, 18 entry flags, and the snapshot's 32 bits, clock gate and index.
+
+PR5 (``36e3174``) ran ``make promote`` in the build folder of R17 and E9. Its repair stage read:
+
+::
+
+    == patched, 728 cells added
+    ss setup wns -309.2 ps tns -9894.0 ps hold wns -3.2 ps tns -3.4 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns -11.8 ps tns -41.2 ps
+    == repaired and legalized, 1606 cells added or changed
+    ss setup wns -213.9 ps tns -6182.3 ps hold wns 9.4 ps tns 0.0 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns 5.0 ps tns 0.0 ps
+
+Slew repair took setup from -309.2 to -504.1 ps, and setup repair (1,467 cells resized, 121 buffers, 228 pin swaps) brought it to -213.9 ps with 44 endpoints still failing, all of them request line bits. It was stopped during its incremental global route. PR6 (``0b0a27e``) also maps the copy through the patched netlist's synthesis buffers and inverter pairs, which took the added cells to 645 and the patched figure to -290.1 ps, and was stopped during its setup repair, since the path below shows that the approach cannot close as it stands.
+
+The worst path (``runs/excerpts/pr6_request_line_path.txt``) runs from ``request_pointer[4]`` through the copied pick to the redriven select net and then through E9's own logic to ``l2_req_line[6]``. The new pick takes 483 ps from the pointer's output: the mask from the pointer (79 ps), six levels of OR4 and OR5 for the prefix (292 ps) and the choice between the upper and the whole search (69 ps). From the select net on, E9's chain of four buffers (fanout 10 each, 217 ps) and its multiplexer (525 ps, the last AOI211 driving 15.5 fF with a 250 ps edge) take 742 ps. On E9 itself the same endpoint has 0.1 ps of slack and is the block's worst path. There the late input is the allowed term, from ``outstanding_count``, which reaches the select net 207 ps after the count's output, and no path through the lowest-first search is later. So the request order costs about 280 ps on a path with no slack, whatever the placement of the copied pick. Mapping the patched netlist against a tighter delay target changed nothing: at 500 ps instead of 1,176 ps the synthesis wrote the same netlist byte for byte.
+
+What might close it, not yet tried:
+
+- a pick whose depth from registers matches the old one, for example a registered mask of the entries above the pointer (removes the pointer's decode and its 22 loads) together with a faster prefix;
+- rebuffering the select nets as trees and upsizing the multiplexer's last gates, which the repair does not do on its own;
+- the request line registers are port registers, and moving their clock later within the 58.8 ps window would give part of a cycle's end to the multiplexer.
+
+===== ========== ==================================================== ============== ============== =============================
+run   commit     patch                                                cells added    SS setup (ps)  end
+===== ========== ==================================================== ============== ============== =============================
+PR5   36e3174    select redrive, snapshot patch                       728            -213.9         stopped in global route
+PR6   0b0a27e    as PR5, copy through synthesis buffers               645            -290.1         stopped in setup repair
+===== ========== ==================================================== ============== ============== =============================
+
+PR6's figure is before repair.

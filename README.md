@@ -10,15 +10,17 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-**Release 1.1 is under way and not signed off.** It adds the promote hold and the request order of the interface specification ("A fill against a promote at the buffer SRAM", "Requests in turn"), carried by a functional ECO on the kit-update ECO's routed database (configuration `l1d_prefetch_promote`), and corrects the hand-off of release 1.0. Done so far:
+**Release 1.1 is under way and not signed off.** It carries three RTL changes of the interface specification in one functional ECO on the kit-update ECO's routed database (configuration `l1d_prefetch_promote`): the promote hold ("A fill against a promote at the buffer SRAM"), the request order ("Requests in turn") and a counter snapshot that no core reset changes ("Event counters", design review case K1). It also corrects the hand-off of release 1.0. Done so far:
 
-- The specification, its review (design review, cases H1 to H5) and the Murphi models cover the new rules; with the 1.0 rule the pipeline model finds the promote starved after 12 cycles (plan, "Protocol models").
-- The patch (`eco/promote/promote.patch`) changes the buffer RTL and adds the bench test `promote_bound`, which fails on the 1.0 RTL and passes on the patched RTL. The patched bench, coverage and mutants pass in CI.
-- The patch stage copies the changed cones into the database and the sign-off equivalence check passed on the patched database (record "Promote ECO").
-- The own checks run on each database. On E8 (`make own-checks` on R16's and E8's databases with the scripts of `23dc0d9`, `runs/excerpts/r16_e8_own_checks.txt`) they all pass, and the table below now has E8's figures.
-- The kit-update ECO's own equivalence script is gone; sign-off proves its netlist. The views' SDCs stand alone, one per mode and corner (integration notes, section "Views").
+- The specification, its review (cases H1 to H5 and K1) and the Murphi models cover the new rules; with the 1.0 rule the pipeline model finds the promote starved after 12 cycles (plan, "Protocol models"). The specification and the integration notes also state ten answers that only the RTL gave before, and the static IR budget as 2% for the block and 1% for the core within the 3% a rail of the requirements.
+- `eco/promote/promote.patch` changes the buffer RTL and adds the bench test `promote_bound`, and `eco/promote/snapshot.patch` changes the registers RTL, with the assertion `snapshot_hold`, and adds the bench test `snapshot_reset`. Each test fails with its 1.0 RTL put back (sign-off faults `promote_rule_1_0` and `snapshot_reset_1_0`, both caught in a `signoff run --only faults`) and passes on the patched RTL. The patched bench, coverage (98.99% of lines, 98.05% of branches) and mutants (29 of 30, 20 of 20) pass in CI.
+- The patch stage keeps the request line multiplexer: it drives the database's 39 nets of the old pick from a copy of the new pick and copies only the cones that still change (728 cells added and 280 removed on E9, against 1,794 and 1,588 when the multiplexer was copied in PR1).
+- The own checks run on each database; on E8 they all pass (`runs/excerpts/r16_e8_own_checks.txt`). The kit-update ECO's own equivalence script is gone, sign-off proves its netlist, and the views' SDCs stand alone, one per mode and corner (integration notes, section "Views").
+- The crossing waivers of the counter index and the snapshot state what each configuration's RTL does. In the frozen block and the kit-update ECO, the snapshot waiver says that a read ending in the two fabric edges after `core_rst_n` falls can return a mixed count with OKAY.
 
-Open for release 1.1: no promote database has routed yet, so the promote ECO has no sign-off, report, own checks or views, and `signoff/pending` has no row for it because no sign-off run of it has failed. The request order changes the request select's pick, so the patch copies the whole request line multiplexer (1,794 cells added, 1,588 removed). Run PR1 placed them at the mean of their neighbours and legalized them: setup after repair was -3.5 ps at SS, but the incremental detailed route of its 4,414 touched nets still had 8,033 markers after five passes of its second session, most of them in the tag area, and was stopped. PR2 to PR4 tried other placements and lost 153 to 1,082 ps of setup (record "Promote ECO"). One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once the ECO routes. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
+Open for release 1.1: the promote ECO does not meet setup, so it has no routed database, sign-off, report, own checks or views, and `signoff/pending` has no row for it because no sign-off run of it has failed. In PR5 setup repair ended at -213.9 ps at SS, all on request line bits. The new pick takes about 280 ps more than the old one on the block's worst path, which has 0.1 ps in E8 and runs from the pick through E8's buffer chain and multiplexer (742 ps) to the request line registers (record "Promote ECO", `runs/excerpts/pr6_request_line_path.txt`). PR1 to PR4 copied the multiplexer instead: placed beside its loads it came within 3.5 ps but did not route, and spread out it lost 153 to 1,082 ps. One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once the ECO closes. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
+
+On the machine that replaced the earlier one, `make eco` on a clean checkout of `ff82cc3` with an empty build folder (runs R17 and E9, 2 h 10 min) gave every timing figure of R16 and E8 again: +6.4 ps of SS setup and +2.0 ps of FF hold for the frozen block, -37.8 ps for it under the update, and +0.1 ps and +1.5 ps for the ECO. The sign-off run of E9 is reported below once it ends.
 
 **Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R16 is one `make signoff` on a clean checkout of `9b78c8b` with an empty build folder, run as the only heavy job on this machine. It ended with status 0 after 12,941 s (3 h 36 min). It rebuilt the frozen block to GDS, and `signoff run` on it gave SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r16_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E8, within the same make): `signoff run` gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e8_signoff.txt`), and `make eco-report` passed (`runs/excerpts/e8_eco_report.txt`). The ECO ends with a stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour; in E8, as in E7, that is one driver, whose five loads read 323.5 ps at SS (record "Leaf buffers and the ECO's slew margin"). `signoff run --release` on R16 and on E8, run one after the other once the make had ended, gave SIGNOFF PASS on both configurations (`runs/excerpts/r16_release.txt`, `runs/excerpts/e8_release.txt`). `signoff/pending` is empty.
 
@@ -66,14 +68,16 @@ The ECO report (`scripts/eco_report.py`, run E8; `runs/excerpts/e8_eco_report.tx
 | ECO, update RC | func | +0.1 | 0 | +9.4 | +148.0 | +1.5 |
 | ECO, update RC | shift | +878.8 | 0 | +17.8 | +1003.9 | +6.1 |
 
-Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off of the frozen block and of its ECO on the late kit update in one uninterrupted `make signoff` (R16 and E8), the release bars of both, the ECO's clock pin slew (42.6 ps at TT) and data slew, and the hand-off views of both databases. For release 1.1: the own checks on every database, with E8's figures in the table; standalone view SDCs, one per mode and corner; sign-off alone proves the ECO's netlist; and the promote hold and request order in the specification, its review, the models, the bench and CI.
+Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off of the frozen block and of its ECO on the late kit update in one uninterrupted `make signoff` (R16 and E8), the release bars of both, the ECO's clock pin slew (42.6 ps at TT) and data slew, and the hand-off views of both databases. For release 1.1: the own checks on every database, with E8's figures in the table; standalone view SDCs, one per mode and corner; sign-off alone proves the ECO's netlist; the promote hold, the request order and the held snapshot in the specification, its review, the bench and CI (the hold and the order in the models too); the static IR budget of 2% for the block and 1% for the core; and the answers that the specification now gives where only the RTL did.
 
 Open:
 - The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R16, recovered by E8).
 - The ECO's setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the ECO, both at or just above zero.
 - Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block and the touched-net list of the kit-update ECO, the promote ECO's repair stage and the route repair stage, the net driver lookup of the promote patch stage and the scan stitch stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
 - The four-state reset check sees a missing reset only where the unknown survives idle inputs with both ready inputs high. On the netlists a tied-off reset of `head_valid` clears in the first cycle and passes (record "Reset check on netlists").
-- The promote ECO does not route yet (above). Design review case H2 (a pending entry starved of its request) has no bench test of its own; the reference model's prediction of every request covers the order.
+- The promote ECO does not meet setup yet (above). Design review case H2 (a pending entry starved of its request) has no bench test of its own; the reference model's prediction of every request covers the order.
+- The frozen block and the kit-update ECO keep the 1.0 snapshot (design review K1): a counter read that ends in the two fabric edges after `core_rst_n` falls can return a mix of the old count and zero with OKAY. The fix waits for the promote ECO.
+- The test `snapshot_reset` cannot see at the ports when the echo arrives, so the rule that a read ends with ERROR when the flag rises in the echo's cycle is not checked on its own, and its grouping of reads by the core's reset state rests on the bench's own count of core edges. A zero-delay simulation shows the 1.0 fault only as a zero, never as a mixed word; the assertion `snapshot_hold` catches it at the first core reset after any non-zero snapshot.
 - Many reStructuredText tables in doc/ and runs/ older than this release are malformed for docutils (text in a column margin); they read as plain text.
 - Mutant survivor 6 and the fail-once of design review case D1 are reached only by resets shorter than the interface allows (record "Mutants"). Known weaknesses are listed in [doc/plan.rst](doc/plan.rst) under "Known weaknesses".
 
