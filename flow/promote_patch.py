@@ -678,8 +678,8 @@ def main():
 
     # REDRIVEN SELECT NETS
     # Each select net of the database gets a buffer or inverter of the new
-    # select in its old driver's place. A buffer or inverter that already
-    # follows another net of the same select keeps its input.
+    # select in its old driver's place. That holds for the buffers of the
+    # old select too, so a chain of them becomes one stage.
     fixed = {}
     freed_inputs = []
     redriven = 0
@@ -690,8 +690,6 @@ def main():
             raise PatchError(f"select net {net.getName()} has no driving cell")
         inst = driver.getInst()
         inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
-        if len(inputs) == 1 and inputs[0].getId() in redrive and redrive[inputs[0].getId()][0].getId() == pnet.getId():
-            continue
         if any(iterm.getNet() is not None and iterm.getNet().getId() != net_id
                for iterm in inst.getITerms() if iterm.isOutputSignal()):
             raise PatchError(f"{inst.getName()} drives a select net and another net")

@@ -1,37 +1,60 @@
 --- a/rtl/prefetch_buffer.sv
 +++ b/rtl/prefetch_buffer.sv
-@@ -313,10 +313,16 @@
+@@ -49,6 +49,16 @@
+     return candidates & ~below;
+   endfunction
+ 
++  // Entries above the lowest candidate, the prefix OR of lowest_one
++  function automatic logic [ENTRIES-1:0] above_lowest(input logic [ENTRIES-1:0] candidates);
++    logic [ENTRIES-1:0] below;
++    below = candidates << 1;
++    for (int step = 1; step < ENTRIES; step = step * 2) begin
++      below = below | (below << step);
++    end
++    return below;
++  endfunction
++
+   // Circular search from start
+   function automatic logic [ENTRIES-1:0] first_from(input logic [ENTRIES-1:0] candidates, input logic [4:0] start);
+     logic [ENTRIES-1:0] upper;
+@@ -313,10 +323,22 @@
    logic               request_fire;
    logic [41:0]        request_line;
    logic               fill_complete;
 +  logic               promote_hold;
-+  logic [4:0]         request_pointer;
++  logic [ENTRIES-1:0] request_candidates;
++  logic [ENTRIES-1:0] request_upper;
++  logic [ENTRIES-1:0] request_above;    // entries after the last one sent
  
    assign request_limit = (l2_limit == 4'd0 || l2_limit > 4'd8) ? 4'd8 : l2_limit;
 -  assign request_allowed = (credit_count != 4'd0) & (outstanding_count < request_limit);
 -  assign request_pick = request_allowed ? lowest_one(entry_pending & ~entry_requested) : '0;
 +  // Picks go round from the entry after the last one sent, so that a pending
-+  // entry is never passed over for good. While a promote is due nothing is
-+  // picked, so that only lines already requested can fill ahead of the
-+  // promote's reads.
++  // entry is never passed over for good. The entries after it are kept as a
++  // mask rather than a pointer, because the pick lies on the request line's
++  // path and a decoded pointer would add to it. While a promote is due
++  // nothing is picked, so that only lines already requested can fill ahead
++  // of the promote's reads.
 +  assign request_allowed = (credit_count != 4'd0) & (outstanding_count < request_limit) & ~promote_hold;
-+  assign request_pick = request_allowed ? first_from(entry_pending & ~entry_requested, request_pointer) : '0;
++  assign request_candidates = entry_pending & ~entry_requested;
++  assign request_upper = request_candidates & request_above;
++  assign request_pick = ~request_allowed ? '0 : (request_upper != '0) ? lowest_one(request_upper) : lowest_one(request_candidates);
    assign request_fire = request_pick != '0;
  
    always_comb begin
-@@ -336,7 +342,11 @@
+@@ -336,7 +358,11 @@
        credit_count <= CREDITS;
        outstanding_count <= '0;
        l2_req_valid <= 1'b0;
-+      request_pointer <= '0;
++      request_above <= '1;
      end else begin
 +      if (request_fire) begin
-+        request_pointer <= encode(request_pick) + 5'd1;
++        request_above <= (request_upper != '0) ? above_lowest(request_upper) : above_lowest(request_candidates);
 +      end
        credit_count <= credit_count + 4'(credit_return) - 4'(request_fire);
        outstanding_count <= outstanding_count + 4'(request_fire) - 4'(fill_complete);
        l2_req_valid <= request_fire;
-@@ -403,6 +413,14 @@
+@@ -403,6 +429,14 @@
    assign promote_start = ~promote_reading & ~read_return & ~head_valid & ~tail_valid & (promote_candidates != '0);
    assign promote_read = promote_reading & ~fill_write;
  
