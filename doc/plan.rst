@@ -99,7 +99,7 @@ Victim choice
     A free entry, else a filled entry with neither hit nor stale. Each kind is searched from a circular replacement pointer that moves past every allocated entry, so entries are reused in allocation order. The victim of a cycle is masked out of both demand compares of that cycle, and a demand lookup of the line being allocated hits the new entry.
 
 Requests and credits
-    A pending entry that is not yet requested is requested when the block holds a credit, fewer than L2_LIMIT requests are outstanding and ``promote_hold`` is clear (see Promote hold). The pick takes the first such entry from ``request_pointer``, which moves to the entry after each one sent, so the entries are served in turn. ``outstanding_count`` counts a request from its pick until the cycle in which its last beat writes the SRAM, and falls at the end of that cycle. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
+    A pending entry that is not yet requested is requested when the block holds a credit, fewer than L2_LIMIT requests are outstanding and ``promote_hold`` is clear (see Promote hold). The pick takes the first such entry after the one sent last, and wraps to the lowest one when none lies after it, so the entries are served in turn. The entries after the last one sent are held as a 32-bit mask (``request_above``), all ones after a core reset, because the pick lies on the request line's path and a pointer would add its decode to it. ``outstanding_count`` counts a request from its pick until the cycle in which its last beat writes the SRAM, and falls at the end of that cycle. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
 
 Fill
     A beat for a pending, requested entry writes its SRAM row in the cycle after it arrives. After both beats the entry is filled, or freed if dropping. A fill and an invalidation of one entry in the same cycle apply the fill first.

@@ -121,17 +121,37 @@ Slew repair took setup from -309.2 to -504.1 ps, and setup repair (1,467 cells r
 
 The worst path (``runs/excerpts/pr6_request_line_path.txt``) runs from ``request_pointer[4]`` through the copied pick to the redriven select net and then through E9's own logic to ``l2_req_line[6]``. The new pick takes 483 ps from the pointer's output: the mask from the pointer (79 ps), six levels of OR4 and OR5 for the prefix (292 ps) and the choice between the upper and the whole search (69 ps). From the select net on, E9's chain of four buffers (fanout 10 each, 217 ps) and its multiplexer (525 ps, the last AOI211 driving 15.5 fF with a 250 ps edge) take 742 ps. On E9 itself the same endpoint has 0.1 ps of slack and is the block's worst path. There the late input is the allowed term, from ``outstanding_count``, which reaches the select net 207 ps after the count's output, and no path through the lowest-first search is later. So the request order costs about 280 ps on a path with no slack, whatever the placement of the copied pick. Mapping the patched netlist against a tighter delay target changed nothing: at 500 ps instead of 1,176 ps the synthesis wrote the same netlist byte for byte.
 
-What might close it, not yet tried:
+Mask and one-stage select (PR7)
+-------------------------------
 
-- a pick whose depth from registers matches the old one, for example a registered mask of the entries above the pointer (removes the pointer's decode and its 22 loads) together with a faster prefix;
-- rebuffering the select nets as trees and upsizing the multiplexer's last gates, which the repair does not do on its own;
-- the request line registers are port registers, and moving their clock later within the 58.8 ps window would give part of a cycle's end to the multiplexer.
+Two changes followed from that path. The patched RTL keeps the entries after the last one sent as a 32-bit mask instead of a 5-bit pointer, so the pointer's decode and its 22 loads leave the path (the mask's next value is the prefix OR that the search builds anyway; the bench, coverage and mutants pass as before). The patch stage also redrives the old pick's buffers, each from the new pick in its own place, so E9's chains of four buffers become one stage. On E9:
+
+::
+
+    registers added: 33
+    cells added: 862
+    cells removed: 430
+    select nets redriven: 187
+    == patched, 862 cells added
+    ss setup wns -179.4 ps tns -5770.1 ps hold wns -3.2 ps tns -3.4 ps
+    == repaired and legalized, 1282 cells added or changed
+    ss setup wns -82.7 ps tns -215.2 ps hold wns 9.4 ps tns 0.0 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns 3.3 ps tns 0.0 ps
+
+Five request line bits still fail. Before repair the worst path runs through the held line's override: the pick reaches E9's logic at 1,026 ps, 495 ps after the pending flag's output, and the override's OR tree, its two buffers and the multiplexer's last gates take 629 ps.
+
+What might close the rest, not yet tried:
+
+- the request line registers are port registers, and moving their clock later within the 58.8 ps window would give part of a cycle's end to the multiplexer;
+- upsizing or buffering the multiplexer's last AOI211, which drives 15.5 fF with a 250 ps edge;
+- a faster mapping of the pick's prefix, which the synthesis writes as chains of wide AND and OR gates.
 
 ===== ========== ==================================================== ============== ============== =============================
 run   commit     patch                                                cells added    SS setup (ps)  end
 ===== ========== ==================================================== ============== ============== =============================
 PR5   36e3174    select redrive, snapshot patch                       728            -213.9         stopped in global route
 PR6   0b0a27e    as PR5, copy through synthesis buffers               645            -290.1         stopped in setup repair
+PR7   94b428a    as PR6, request mask, pick buffers redriven          862            -82.7          repair stage
 ===== ========== ==================================================== ============== ============== =============================
 
-PR6's figure is before repair.
+PR6's figure is before repair. PR7's repair stage ended with its incremental global route, and its route was not started.
