@@ -97,6 +97,83 @@ report_timing_summary "patched, [dict size $added] cells added" $timing_report
 # repair alone.
 repair_design -max_utilization $repair_max_utilization -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization {*}$repair_timing_options
+
+# PORT REGISTER CLOCK
+# The new pick lengthens the paths into the L2 request's port registers.
+# A port register that still fails setup gets a clock buffer of its own
+# behind its leaf, one stage a pass, while its latest arrival over the
+# corners stays $port_trim_ceiling ps or more inside the sign-off's window
+# of 5% of the period after the mean. The port budgets count from the mean,
+# and the output paths of these registers have hundreds of ps to spare.
+set port_registers [dict create]
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^S?DF} [get_property $cell ref_name]]} {
+      dict set port_registers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+    }
+  }
+}
+set port_window [expr {0.05 * 1176.0}]
+set port_trim_ceiling 18.0
+set port_trim_count 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  lassign [::clock_arrival::measure core_clk] name clock_pins means
+  set late {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+    set cell [get_cells -of_objects [$end pin]]
+    set cell_name [get_full_name $cell]
+    if {![dict exists $port_registers $cell_name]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    set highest -1e9
+    dict for {pin corners} $clock_pins {
+      if {[sta::get_full_name $pin] ne [get_full_name $clock_pin]} {
+        continue
+      }
+      dict for {corner time} $corners {
+        set highest [expr {max($highest, ($time - [dict get $means $corner]) * 1e12)}]
+      }
+    }
+    if {$highest < $port_window - $port_trim_ceiling - 30.0} {
+      dict set late $cell_name [dict get $port_registers $cell_name]
+    }
+  }
+  if {[dict size $late] == 0} {
+    break
+  }
+  set groups {}
+  dict for {cell_name inst} $late {
+    dict lappend groups [[[$inst findITerm $register_clock_pin] getNet] getName] $inst
+  }
+  dict for {net_name insts} $groups {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] clkbuf_promote_$port_trim_count]
+    set net [odb::dbNet_create $block clknet_promote_$port_trim_count]
+    $net setSigType CLOCK
+    [$buffer findITerm $cts_buffer_input] connect [$block findNet $net_name]
+    [$buffer findITerm $cts_buffer_output] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      set term [$inst findITerm $register_clock_pin]
+      $term disconnect
+      $term connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+    incr port_trim_count
+  }
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization {*}$repair_timing_options
+}
+report_timing_summary "after $port_trim_count port register clock buffers" $timing_report
+
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
   -max_utilization $repair_max_utilization {*}$repair_timing_options
