@@ -131,12 +131,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
     set highest -1e9
-    dict for {pin corners} $clock_pins {
+    dict for {pin arrivals} $clock_pins {
       if {[sta::get_full_name $pin] ne [get_full_name $clock_pin]} {
         continue
       }
-      dict for {corner time} $corners {
-        set highest [expr {max($highest, ($time - [dict get $means $corner]) * 1e12)}]
+      dict for {scene arrival} $arrivals {
+        set highest [expr {max($highest, ($arrival - [dict get $means $scene]) * 1e12)}]
       }
     }
     if {$highest < $port_window - $port_trim_ceiling - 30.0} {

@@ -20,7 +20,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 Open for release 1.1: the promote ECO does not meet setup, so it has no routed database, sign-off, report, own checks or views, and `signoff/pending` has no row for it because no sign-off run of it has failed. The new pick lies on the block's worst path, which has 0.1 ps in E8 and runs from the pick through E8's multiplexer to the request line registers. In PR5 setup repair ended at -213.9 ps at SS (`runs/excerpts/pr6_request_line_path.txt`). PR7 holds the request order as a mask instead of a pointer and collapses the old pick's buffer chains, and its repair ended at -82.7 ps on five request line bits, with FF hold at +3.3 ps (record "Promote ECO"). PR1 to PR4 copied the multiplexer instead: placed beside its loads it came within 3.5 ps but did not route, and spread out it lost 153 to 1,082 ps. One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once the ECO closes. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
 
-On the machine that replaced the earlier one, `make eco` on a clean checkout of `ff82cc3` with an empty build folder (runs R17 and E9, 2 h 10 min) gave every timing figure of R16 and E8 again: +6.4 ps of SS setup and +2.0 ps of FF hold for the frozen block, -37.8 ps for it under the update, and +0.1 ps and +1.5 ps for the ECO. `signoff run` on E9 with the configuration of `0b0a27e` (waiver reasons as now) gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed (`runs/excerpts/e9_signoff.txt`), with the same hold, IR drop (1.83%), power (76.2 mW) and cell area (10,040 um2) as E8.
+On the machine that replaced the earlier one, `make eco` on a clean checkout of `ff82cc3` with an empty build folder (runs R17 and E9, 2 h 10 min) gave every timing figure of R16 and E8 again: +6.4 ps of SS setup and +2.0 ps of FF hold for the frozen block, -37.8 ps for it under the update, and +0.1 ps and +1.5 ps for the ECO. `signoff run` on E9 with the configuration of `0b0a27e` (waiver reasons as now) gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed (`runs/excerpts/e9_signoff.txt`), with the same hold, IR drop (1.83%), power (76.2 mW) and cell area (10,040 um2) as E8. `signoff run` on R17 passed 27 checks and failed DRC and LVS only because `make eco` does not stream the frozen block's GDS; after `make gds`, `signoff run --only drc,lvs` passed both (`runs/excerpts/r17_signoff.txt`). R17's figures equal R16's (cell area 10,021 um2, IR drop 1.74%, power 75.3 mW).
 
 **Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R16 is one `make signoff` on a clean checkout of `9b78c8b` with an empty build folder, run as the only heavy job on this machine. It ended with status 0 after 12,941 s (3 h 36 min). It rebuilt the frozen block to GDS, and `signoff run` on it gave SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r16_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E8, within the same make): `signoff run` gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e8_signoff.txt`), and `make eco-report` passed (`runs/excerpts/e8_eco_report.txt`). The ECO ends with a stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour; in E8, as in E7, that is one driver, whose five loads read 323.5 ps at SS (record "Leaf buffers and the ECO's slew margin"). `signoff run --release` on R16 and on E8, run one after the other once the make had ended, gave SIGNOFF PASS on both configurations (`runs/excerpts/r16_release.txt`, `runs/excerpts/e8_release.txt`). `signoff/pending` is empty.
 
