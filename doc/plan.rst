@@ -313,7 +313,7 @@ Promote ECO
 
     The patch stage links both netlists and compares them with the database. Every net gets a 4,096-bit simulation word from random values at the registers, macros and input ports. The values are drawn with a probability of one from 1/128 to 127/128, and in some segments as one shared word with a few bits flipped, so that priority chains and wide compares see both outcomes. Copying every changed cone would copy the whole 42-bit request line multiplexer behind the pick (1,794 cells in run PR1). Instead, the database nets that carry the old pick or its complement are found by their words and a SAT proof against the reference synthesis, and each is driven from a copy of the new pick through a buffer or inverter in its old driver's place. The database is then compared as it will be after that change, so the multiplexer, the identifier encoder and the request marks behind the pick stay. An endpoint (a data input of a register, clock gate or macro, or an output port) whose word differs has changed. One whose cone reaches a new register or a redriven pick stays unchanged only with a SAT proof. A changed endpoint's fan-in cone is copied from the patched netlist back to database nets that a SAT proof (Glucose, over the same register, macro and port variables) shows equal. The new pick is copied first, and its copy uses no net behind the old pick. Gates that no longer drive anything are removed. Each new flop becomes the database's scan flop, takes the clock leaf and scan enable of the first changed register, and joins that register's chain right after it. Each new cell starts at the mean of its placed neighbours.
 
-    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO. A change that moves no endpoint's word outside the proven cones would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
+    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. The new pick lengthens the paths into the L2 request's port registers, which have hundreds of ps to spare on their output side. A port register that still fails setup after the first repair therefore gets a clock buffer of its own behind its leaf, one stage a pass and two at most, while its latest arrival stays 18 ps or more inside the window of 5% of the period after the mean arrival, and setup is repaired again after each pass. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO. A change that moves no endpoint's word outside the proven cones would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
 
 Sizes and margins
 -----------------

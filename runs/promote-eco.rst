@@ -140,11 +140,39 @@ Two changes followed from that path. The patched RTL keeps the entries after the
 
 Five request line bits still fail. Before repair the worst path runs through the held line's override: the pick reaches E9's logic at 1,026 ps, 495 ps after the pending flag's output, and the override's OR tree, its two buffers and the multiplexer's last gates take 629 ps.
 
-What might close the rest, not yet tried:
+Port register clock (PR8)
+-------------------------
 
-- the request line registers are port registers, and moving their clock later within the 58.8 ps window would give part of a cycle's end to the multiplexer;
-- upsizing or buffering the multiplexer's last AOI211, which drives 15.5 fF with a 250 ps edge;
-- a faster mapping of the pick's prefix, which the synthesis writes as chains of wide AND and OR gates.
+The request line registers are port registers, and on E9 their clocks arrive 15 to 28 ps before the mean over all registers (437.3 to 450.6 ps against 465.2 ps at SS), inside the window of 58.8 ps on either side. Their output paths have hundreds of ps to spare, since the port budgets count from the mean. The repair stage therefore gives each port register that still fails setup a clock buffer of its own behind its leaf (``BUFx16f``, as the tree's trim uses), one stage a pass and two at most, while its latest arrival stays 18 ps inside the window, and repairs setup again after each pass. The first run of this stage stopped on a script fault (the step overwrote the corner list, so the timing summary failed), and PR8 is the fixed run (``df85c67``):
+
+::
+
+    == patched, 862 cells added
+    ss setup wns -179.4 ps tns -5770.1 ps hold wns -3.2 ps tns -3.4 ps
+    == after 5 port register clock buffers
+    ss setup wns -18.2 ps tns -18.2 ps hold wns 9.4 ps tns 0.0 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns 1.4 ps tns 0.0 ps
+    == repaired and legalized, 1304 cells added or changed
+    ss setup wns -18.2 ps tns -18.2 ps hold wns 9.4 ps tns 0.0 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns 3.3 ps tns 0.0 ps
+
+The first repair ended at -82.7 ps on five endpoints, as in PR7. The first pass of buffers and repair took it to -35.3 ps on two, and the second pass to -18.2 ps on one, ``l2_req_line[40]``.
+
+The incremental route of the 2,290 touched nets then converged, unlike PR1's. The detailed router (4 threads) left 9,684 markers after its first pass and none after its second. On the extracted routed wires:
+
+::
+
+    == routed after repair, extracted
+    ss setup wns -19.8 ps tns -35.3 ps hold wns 9.4 ps tns 0.0 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns -2.1 ps tns -3.4 ps
+    == 6 cells swapped to another flavour
+    ss setup wns 1.2 ps tns 0.0 ps hold wns 9.4 ps tns 0.0 ps
+    ff setup wns 148.0 ps tns 0.0 ps hold wns -2.1 ps tns -3.4 ps
+
+The threshold swaps (six cells moved to another flavour, five of them by the setup repair) took setup from -19.8 to +1.2 ps, but the hold swaps left FF hold at -2.1 ps (TNS -3.4 ps). No pin was near the slew limit. The finish stage followed. PR8's database is therefore routed with no marker and meets setup, but misses FF hold by 2.1 ps. It was not given to sign-off in this session.
+
+Next: a hold repair on the extracted routed wires of the promote ECO, with the touched nets routed again, as the frozen flow's route repair does, and then its sign-off.
+
 
 ===== ========== ==================================================== ============== ============== =============================
 run   commit     patch                                                cells added    SS setup (ps)  end
@@ -152,6 +180,7 @@ run   commit     patch                                                cells adde
 PR5   36e3174    select redrive, snapshot patch                       728            -213.9         stopped in global route
 PR6   0b0a27e    as PR5, copy through synthesis buffers               645            -290.1         stopped in setup repair
 PR7   94b428a    as PR6, request mask, pick buffers redriven          862            -82.7          repair stage
+PR8   df85c67    as PR7, port register clock buffers                  862            +1.2 routed    FF hold -2.1 ps
 ===== ========== ==================================================== ============== ============== =============================
 
-PR6's figure is before repair. PR7's repair stage ended with its incremental global route, and its route was not started.
+PR6's figure is before repair. PR7's repair stage ended with its incremental global route, and its route was not started. PR8's figure is on its extracted routed wires after the threshold swaps.

@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 - The own checks run on each database; on E8 they all pass (`runs/excerpts/r16_e8_own_checks.txt`). The kit-update ECO's own equivalence script is gone, sign-off proves its netlist, and the views' SDCs stand alone, one per mode and corner (integration notes, section "Views").
 - The crossing waivers of the counter index and the snapshot state what each configuration's RTL does. In the frozen block and the kit-update ECO, the snapshot waiver says that a read ending in the two fabric edges after `core_rst_n` falls can return a mixed count with OKAY.
 
-Open for release 1.1: the promote ECO does not meet setup, so it has no routed database, sign-off, report, own checks or views, and `signoff/pending` has no row for it because no sign-off run of it has failed. The new pick lies on the block's worst path, which has 0.1 ps in E8 and runs from the pick through E8's multiplexer to the request line registers. In PR5 setup repair ended at -213.9 ps at SS (`runs/excerpts/pr6_request_line_path.txt`). PR7 holds the request order as a mask instead of a pointer and collapses the old pick's buffer chains, and its repair ended at -82.7 ps on five request line bits, with FF hold at +3.3 ps (record "Promote ECO"). PR1 to PR4 copied the multiplexer instead: placed beside its loads it came within 3.5 ps but did not route, and spread out it lost 153 to 1,082 ps. One `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1` follow once the ECO closes. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
+Open for release 1.1: the promote ECO routes and meets setup, but misses FF hold by 2.1 ps, so it has no sign-off, report, own checks or views yet, and `signoff/pending` has no row for it because no sign-off run of it has failed. The new pick lies on the block's worst path, which has 0.1 ps in E8 and runs from the pick through E8's multiplexer to the request line registers. Copying the multiplexer (PR1 to PR4) either did not route or lost 153 to 1,082 ps. Redriving the old pick instead (PR5) left -213.9 ps after repair (`runs/excerpts/pr6_request_line_path.txt`), a request mask in place of a pointer with the old pick's buffer chains collapsed (PR7) -82.7 ps, and clock buffers that move the failing request line registers later within their window (PR8) -18.2 ps. PR8 (`df85c67`) then routed to zero markers in two passes of the detailed router, and after the threshold swaps on its extracted wires reads +1.2 ps of SS setup and -2.1 ps of FF hold (TNS -3.4 ps) (record "Promote ECO"). A hold repair on the routed wires, like the frozen flow's route repair, is next, then its sign-off, one `make signoff` from an empty build folder for all three configurations, the release runs and tag `v1.1`. Until then release 1.0 stands, and the core top level takes the kit-update ECO (E8).
 
 On the machine that replaced the earlier one, `make eco` on a clean checkout of `ff82cc3` with an empty build folder (runs R17 and E9, 2 h 10 min) gave every timing figure of R16 and E8 again: +6.4 ps of SS setup and +2.0 ps of FF hold for the frozen block, -37.8 ps for it under the update, and +0.1 ps and +1.5 ps for the ECO. `signoff run` on E9 with the configuration of `0b0a27e` (waiver reasons as now) gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed (`runs/excerpts/e9_signoff.txt`), with the same hold, IR drop (1.83%), power (76.2 mW) and cell area (10,040 um2) as E8. `signoff run` on R17 passed 27 checks and failed DRC and LVS only because `make eco` does not stream the frozen block's GDS; after `make gds`, `signoff run --only drc,lvs` passed both (`runs/excerpts/r17_signoff.txt`). R17's figures equal R16's (cell area 10,021 um2, IR drop 1.74%, power 75.3 mW).
 
@@ -75,7 +75,7 @@ Open:
 - The ECO's setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the ECO, both at or just above zero.
 - Duplicate code left: the session setup of the Python floor plan scripts (`flow/floorplan.py`, `flow/preplace.py`, `flow/scan_replace.py`), the lock, legalize and release block and the touched-net list of the kit-update ECO, the promote ECO's repair stage and the route repair stage, the net driver lookup of the promote patch stage and the scan stitch stage, and the session opening and parasitics read that the threshold swap stage and the ECO's slew swap stage share with the route repair and global route stages, and the check that the slew swap stage shares with the threshold swap stage that every change is a flavour of the same cell.
 - The four-state reset check sees a missing reset only where the unknown survives idle inputs with both ready inputs high. On the netlists a tied-off reset of `head_valid` clears in the first cycle and passes (record "Reset check on netlists").
-- The promote ECO does not meet setup yet (above). Design review case H2 (a pending entry starved of its request) has no bench test of its own; the reference model's prediction of every request covers the order.
+- The promote ECO misses FF hold by 2.1 ps and has no sign-off yet (above). Design review case H2 (a pending entry starved of its request) has no bench test of its own; the reference model's prediction of every request covers the order.
 - The frozen block and the kit-update ECO keep the 1.0 snapshot (design review K1): a counter read that ends in the two fabric edges after `core_rst_n` falls can return a mix of the old count and zero with OKAY. The fix waits for the promote ECO.
 - The test `snapshot_reset` cannot see at the ports when the echo arrives, so the rule that a read ends with ERROR when the flag rises in the echo's cycle is not checked on its own, and its grouping of reads by the core's reset state rests on the bench's own count of core edges. A zero-delay simulation shows the 1.0 fault only as a zero, never as a mixed word; the assertion `snapshot_hold` catches it at the first core reset after any non-zero snapshot.
 - Many reStructuredText tables in doc/ and runs/ older than this release are malformed for docutils (text in a column margin); they read as plain text.
