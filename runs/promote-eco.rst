@@ -169,7 +169,7 @@ The incremental route of the 2,290 touched nets then converged, unlike PR1's. Th
     ss setup wns 1.2 ps tns 0.0 ps hold wns 9.4 ps tns 0.0 ps
     ff setup wns 148.0 ps tns 0.0 ps hold wns -2.1 ps tns -3.4 ps
 
-The threshold swaps (six cells moved to another flavour, five of them by the setup repair) took setup from -19.8 to +1.2 ps, but the hold swaps left FF hold at -2.1 ps (TNS -3.4 ps). No pin was near the slew limit. The finish stage followed. PR8's database is therefore routed with no marker and meets setup, but misses FF hold by 2.1 ps. It was not given to sign-off in this session.
+The threshold swaps (six cells moved to another flavour, five of them by the setup repair) took setup from -19.8 to +1.2 ps, but the hold swaps left FF hold at -2.1 ps (TNS -3.4 ps). No pin was near the slew limit. The finish stage followed. PR8's database is therefore routed with no marker and meets setup, but misses FF hold by 2.1 ps. It was not given to sign-off in this session. ``scripts/port_clock.tcl`` at SS on its final database passes, with no port register outside the window after the clock buffers; the FF run of the same check was stopped by its time-out and has no result.
 
 Next: a hold repair on the extracted routed wires of the promote ECO, with the touched nets routed again, as the frozen flow's route repair does, and then its sign-off.
 
