@@ -3,16 +3,16 @@ CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: ci test bench mutants promote-test model-test reset-check reset-check-final reset-check-bad early signoff own-checks scan-shift port-clock utilization slvt-share
+.PHONY: ci test bench mutants model-test reset-check reset-check-final reset-check-bad early signoff own-checks scan-shift port-clock utilization slvt-share
 
 # CI
 # Everything that runs on each landing: the bench, coverage and mutants of the
-# frozen RTL and of the promote ECO's patched RTL, the
-# reference model's tests, the four-state reset check, synthesis, the floor plan
-# through legalized placement, the floor plan check and the early sign-off of the
+# frozen RTL and of the snapshot ECO's patched RTL, the reference model's
+# tests, the four-state reset check, synthesis, the floor plan through
+# legalized placement, the floor plan check and the early sign-off of the
 # placed database. The goals, among them the die area, are judged by the whole
 # sign-off run, since no layout figure exists at this point.
-ci: test mutants promote-test ci-flow early
+ci: test mutants snapshot-test ci-flow early
 
 test: bench model-test reset-check
 
@@ -21,11 +21,6 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
-
-# The promote ECO's patched RTL and bench, with its coverage and mutants. Its
-# configuration names the kit update's extraction rules, so they are written first.
-promote-test: promote-src kit-update
-	signoff run $(PROMOTE_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/promote_test
 
 model-test:
 	cd model && $(PYTHON) test_model.py
@@ -41,8 +36,9 @@ early: build/$(DESIGN)/3_3_dpl.odb
 
 # SIGN-OFF
 # Rebuilds the level from its sources to GDS, then runs the whole sign-off
-# and the project's own checks, then the ECO onto the late kit update with
-# its own sign-off and report. It takes hours, so it runs outside CI. Every
+# and the project's own checks, then the ECO onto the late kit update and the
+# snapshot ECO on top of it, each with its own sign-off, report and own
+# checks. It takes hours, so it runs outside CI. Every
 # check runs even when an earlier one fails, and the target fails if any did.
 FINAL = build/$(DESIGN)/6_final
 
@@ -51,7 +47,7 @@ signoff: gds
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory promote-signoff || status=1; \
+	$(MAKE) --no-print-directory snapshot-signoff || status=1; \
 	exit $$status
 
 # OWN CHECKS OF A DATABASE
@@ -92,5 +88,7 @@ port-clock:
 include flow/synth.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/functional_eco.mk
+include flow/snapshot.mk
 include flow/promote.mk
 include model/murphi/model.mk

@@ -18,7 +18,8 @@ BIASES = [("and", 1)] * 4 + [(kind, depth) for depth in (2, 3, 4, 5, 6, 7) for k
 BIASES += [("near", depth) for depth in (4, 4, 5, 5, 6, 6, 7, 7)]
 WIDTH = SEGMENT * len(BIASES)
 MASK = (1 << WIDTH) - 1
-NEW_PREFIX = "promote_eco_"
+ECO = os.environ["ECO_NAME"]
+NEW_PREFIX = ECO + "_eco_"
 sys.setrecursionlimit(200000)
 
 
@@ -818,7 +819,7 @@ def main():
     write_kept_parasitics(os.environ["SPEF"], os.environ["SPEF_OUT"], kept)
 
     # REPORTS
-    with open(os.path.join(reports, "promote_patch.rpt"), "w") as handle:
+    with open(os.path.join(reports, f"{ECO}_patch.rpt"), "w") as handle:
         handle.write(f"changed endpoints: {len(changed)}\n")
         handle.write(f"registers added: {len(register_map)}\n")
         handle.write(f"cells added: {len(added_insts)}\n")
@@ -830,13 +831,13 @@ def main():
             handle.write(f"endpoint {key[0]} {key[1]}\n")
         for name in register_map:
             handle.write(f"register {name}\n")
-    with open(os.path.join(reports, "promote_added.txt"), "w") as handle:
+    with open(os.path.join(reports, f"{ECO}_added.txt"), "w") as handle:
         handle.write("\n".join(sorted(inst.getName() for inst in added_insts)) + "\n")
-    with open(os.path.join(reports, "promote_removed.txt"), "w") as handle:
+    with open(os.path.join(reports, f"{ECO}_removed.txt"), "w") as handle:
         handle.write("\n".join(sorted(removed)) + "\n")
-    with open(os.path.join(reports, "promote_touched.txt"), "w") as handle:
+    with open(os.path.join(reports, f"{ECO}_touched.txt"), "w") as handle:
         handle.write("\n".join(sorted(touched)) + "\n")
-    print(open(os.path.join(reports, "promote_patch.rpt")).read())
+    print(open(os.path.join(reports, f"{ECO}_patch.rpt")).read())
 
 
 try:

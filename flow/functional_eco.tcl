@@ -5,7 +5,7 @@ if {$platform_dir ne $kit_update_dir} {
 }
 set_thread_count $thread_count
 set reports $::env(REPORT_DIR)
-set timing_report $reports/promote_timing.rpt
+set timing_report $reports/$::env(ECO_NAME)_timing.rpt
 file delete $timing_report
 
 source [file dirname [info script]]/eco_procs.tcl
@@ -73,7 +73,7 @@ foreach name $patched_nets {
 }
 legalize_only $added
 
-# SNAPSHOT
+# CELLS AND PINS BEFORE REPAIR
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -99,8 +99,8 @@ repair_design -max_utilization $repair_max_utilization -slew_margin $eco_slew_ma
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization {*}$repair_timing_options
 
 # PORT REGISTER CLOCK
-# The new pick lengthens the paths into the L2 request's port registers.
-# A port register that still fails setup gets a clock buffer of its own
+# A patch can lengthen the paths into output port registers. A port
+# register that still fails setup gets a clock buffer of its own
 # behind its leaf, one stage a pass, while its latest arrival over the
 # corners stays $port_trim_ceiling ps or more inside the sign-off's window
 # of 5% of the period after the mean. The port budgets count from the mean,
@@ -151,8 +151,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     dict lappend groups [[[$inst findITerm $register_clock_pin] getNet] getName] $inst
   }
   dict for {net_name insts} $groups {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] clkbuf_promote_$port_trim_count]
-    set net [odb::dbNet_create $block clknet_promote_$port_trim_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] clkbuf_$::env(ECO_NAME)_$port_trim_count]
+    set net [odb::dbNet_create $block clknet_$::env(ECO_NAME)_$port_trim_count]
     $net setSigType CLOCK
     [$buffer findITerm $cts_buffer_input] connect [$block findNet $net_name]
     [$buffer findITerm $cts_buffer_output] connect $net
@@ -212,7 +212,7 @@ foreach net [signal_nets $block] {
     dict set touched $name $net
   }
 }
-set channel [open $reports/promote_changes.rpt w]
+set channel [open $reports/$::env(ECO_NAME)_changes.rpt w]
 puts $channel "cells added or changed: [dict size $changed]"
 puts $channel "nets routed again: [dict size $touched]"
 close $channel
