@@ -144,11 +144,11 @@ V1   With M5 straps at 10.8 um a table SRAM (16.72 um wide) is        M5 straps 
      crossed by one or two VDD straps. One 0.12 um strap carrying     SRAM grid, and join M6. (serious)
      3 mW over 42 um with M6 taps every 10.8 um drops about 6.4 mV,
      1% of the supply, against 0.5 mV at 5.4 um.
-V2   The buffer SRAM's ``rd_out`` pins span only 12.3 um, so the    Not taken. Turning the SRAM R180 with the promote pins at y 115 to 144   run record "Frozen floor plan"
+V2   The buffer SRAM's ``rd_out`` pins span only 12.3 um, so the      Not taken. Turning the SRAM R180 with the promote pins at y 115 to 144   run record "Frozen floor plan"
      promote bus jogs up to 30 um, and about half of the 301 promote  um put 512 read-side flops on one band, and global route overflow under
      pins lie within the 25 um corner zone.                           the heavier adjustments rose from 69 to 665; spreading the registers
-                                                                      over the SRAM's height gave 1,130. The SRAM stays mirrored with the
-                                                                      pins over its span, and the jogs stay. (minor)
+                                                                      over the SRAM's height gave 1,130. The SRAM stays mirrored with the pins
+                                                                      over its span, and the jogs stay. (minor)
 V3   Cells fill 37% of the free area on average, so blocking half     Three rows in every four are blocked round the corner, a 25% cap.        floor plan check (corner density cap)
      the rows round the inner corner caps it above the average and
      keeps nothing free for through routes.
@@ -166,10 +166,10 @@ The buffer's demand and invalidation input registers were copied for each group 
 ==== ================================================================ ======================================================================== ==========================================
 id   failing case                                                     fix                                                                      covered by
 ==== ================================================================ ======================================================================== ==========================================
-C1   One ``lookup_line`` register drove 32 compare inputs spread over Four copies, each feeding the compares and port selects of eight         bench (all tests); ``signoff`` slack of the
-     the tag area. The path through the compare missed setup by 143.7 entries. The held line, bypass and queue answer use the first copy.     routed run of the copies
-     ps at global route in run R10, with a BUFx2 at the end of the    The copies carry a keep attribute, since synthesis merges equal
-     fan-out driving 67.8 fF. (serious)                               registers. 387 flops more.
+C1   One ``lookup_line`` register drove 32 compare inputs spread over Four copies, each feeding the compares and port selects of eight         bench (all tests); ``signoff`` slack of
+     the tag area. The path through the compare missed setup by 143.7 entries. The held line, bypass and queue answer use the first copy. The  the routed run of the copies
+     ps at global route in run R10, with a BUFx2 at the end of the    copies carry a keep attribute, since synthesis merges equal registers.
+     fan-out driving 67.8 fF. (serious)                               387 flops more.
 C2   ``miss_line`` stays one register in the queue and now feeds four None yet. No failing path is shown until a placed run of the copies.     ``signoff`` slack of the routed run
      port selects, both bypass compares and the held line. (minor)
 ==== ================================================================ ======================================================================== ==========================================
@@ -177,7 +177,9 @@ C2   ``miss_line`` stays one register in the queue and now feeds four None yet. 
 Promote hold and request order
 ------------------------------
 
-The promote hold (interface specification, "A fill against a promote at the buffer SRAM") changes the architecture, so the changed sections of the plan and the interface specification were reviewed from them and the requirements alone. The review worked fills in every cycle with one and with several promotes waiting, credits at zero and returning, invalidations of the promoted line, of a dropping line and of another line during the wait, a core reset during the wait, L2_LIMIT below 8 with a THROTTLE write, and demand hits from three cycles before to one cycle after a line's last fill beat. The bound's arithmetic was recomputed and holds. The pipeline model gave the first row, with the 1.0 rule and an L2 that fills whenever it has a beat.
+The promote hold (interface specification, "Promote ECO") changes the architecture, so the changed sections of the plan and the interface specification were reviewed from them and the requirements alone. The review worked fills in every cycle with one and with several promotes waiting, credits at zero and returning, invalidations of the promoted line, of a dropping line and of another line during the wait, a core reset during the wait, L2_LIMIT below 8 with a THROTTLE write, and demand hits from three cycles before to one cycle after a line's last fill beat. The bound's arithmetic was recomputed and holds. The pipeline model gave the first row, with the 1.0 rule and an L2 that fills whenever it has a beat.
+
+The fixes below are in the promote ECO's patch, which is not delivered. Their bench tests run in the promote ECO's bench, outside CI. The delivered block keeps the release 1.0 pick, so H1 and H2 stay open there (plan, "Known weaknesses").
 
 ==== ================================================================ ======================================================================== ==========================================
 id   failing case                                                     fix                                                                      covered by
@@ -203,17 +205,17 @@ H5   The 16 beats rest on ``outstanding_count`` falling only in the   The plan s
 Counter snapshot across a reset
 -------------------------------
 
-A zero-delay simulation shows one of the two whole values, so the case was found in the structure and the timing of the crossing, and the fix was worked through the reset timing of the interface specification ("Resets") at the rated clocks.
+A zero-delay simulation shows one of the two whole values, so the case was found in the structure and the timing of the crossing, and the fix was worked through the reset timing of the interface specification ("Resets") at the rated clocks. The fix is carried by the snapshot ECO, and the frozen block and the kit-update ECO keep the release 1.0 snapshot.
 
 ==== ================================================================ ======================================================================== ==========================================
 id   failing case                                                     fix                                                                      covered by
 ==== ================================================================ ======================================================================== ==========================================
-K1   A counter read whose echo has arrived when a core reset starts   The snapshot and the counter index have no reset, and the snapshot loads assertion snapshot_hold; bench
-     ends at the second fabric edge after core_rst_n falls, while the only at the edge after a cycle with a request and no core reset, so it   test=core_reset,then=snapshot_reset (192
-     core reset clears the snapshot from the third core edge after    holds through a core reset, and the index through a fabric reset.        reads with an 8-cycle core reset at every
-     the fall. The read data takes a snapshot in mid-change and       (serious, in release 1.0)                                                offset)
-     returns a mix of the old count and zero with OKAY, or a
-     metastable bit.
+K1   A counter read whose echo has arrived when a core reset starts   The snapshot and the counter index have no reset, and the snapshot loads assertion snapshot_hold; snapshot ECO
+     ends at the second fabric edge after core_rst_n falls, while the only at the edge after a cycle with a request and no core reset, so it   bench test=core_reset,then=snapshot_reset
+     core reset clears the snapshot from the third core edge after    holds through a core reset, and the index through a fabric reset.        (192 reads with an 8-cycle core reset at
+     the fall. The read data takes a snapshot in mid-change and       (serious, in release 1.0)                                                every offset), which fault
+     returns a mix of the old count and zero with OKAY, or a                                                                                   snapshot_reset_1_0 of the snapshot
+     metastable bit.                                                                                                                           configuration fails
 ==== ================================================================ ======================================================================== ==========================================
 
 Not taken

@@ -59,14 +59,14 @@ Clocks and resets
 
 ``core_clk`` (1.176 ns) and ``fabric_clk`` (2.5 ns) are asynchronous. In run R15 the sign-off's mean clock arrival over all registers, midway between early and late, is 422.6 ps at SS, 321.9 ps at TT and 266.6 ps at FF for ``core_clk`` and 119.8 ps at SS for ``fabric_clk``, from their pins. Every port register lies within 35.7 ps of that mean at SS, 32.4 ps at TT and 32.2 ps at FF, inside the 5% window of 58.8 ps. The block's port budgets count from the mean arrival of each clock at its registers, except those of the raw resets, which count from the clock's source edge because no register launches them. Each raw reset is bounded to one core period (1,176 ps) from its port to its synchronizer's first stage, which stands beside the pin. Both resets are asynchronous inputs and must be held low for at least 8 cycles of their own clock with the clock running. The L1 and the L2 must share ``core_rst_n`` with the block, because the credits and outstanding probes restart on both sides.
 
-Promote ECO
------------
+Snapshot ECO
+------------
 
-The promote ECO is the database for the core top level from release 1.1. Its ports, pins, outline, timing budgets and views are those of the kit-update ECO, and three rules of the interface specification change what the neighbours see ("A fill against a promote at the buffer SRAM", "Requests in turn" and "Event counters"):
+The snapshot ECO is the database for the core top level. Its ports, pins, outline and timing budgets are those of the kit-update ECO, and ``make snapshot-views`` writes the same views from its own database. Only one rule of the interface specification ("Event counters") changes what a neighbour sees:
 
-- The L1 can rely on the first beat of every promote, with ``l1_fill_ready`` high, by max(h + 18, f + 21) + 5k cycles, at most 173 cycles after the hit or 176 after the line's last fill beat, whichever is later. Without other promotes meanwhile that is 18 or 21 cycles.
-- The L2 sees no new request from the second cycle after a line becomes due for promotion until three cycles after the L1 takes the second promote beat of the last due line. The requests are sent in turn over the buffer's entries, so the order of ``l2_req_id`` differs from release 1.0. Neither changes the credit or fill rules.
-- A counter read that ends before the fabric side sees a core reset returns the count from before the reset. In release 1.0 such a read, ending in the two fabric edges after ``core_rst_n`` falls, could return a mix of the old count and zero with OKAY.
+- A counter read that ends before the fabric side sees a core reset returns the count from before the reset. In the frozen block and the kit-update ECO such a read, ending in the two fabric edges after ``core_rst_n`` falls, can return a mix of the old count and zero with OKAY.
+
+The L1 cannot rely on a promote bound, because the promote ECO is not delivered. The block picks L2 requests as release 1.0 does, lowest pending entry first and with no pause while a promote is due, and a fill beat always wins the buffer SRAM. An L2 that sends a beat in every cycle therefore delays promotes without bound (interface specification, "A fill against a promote at the buffer SRAM" and "Request order").
 
 Neighbour rules
 ---------------

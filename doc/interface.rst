@@ -37,7 +37,7 @@ port                  dir   width meaning
 ``demand{i}_entry``   out   5     the buffer entry that holds the line
 ===================== ===== ===== ==================================================
 
-A hit means that the line will be promoted to the L1 through the fill port, once, within the bound given under "A fill against a promote at the buffer SRAM". The L1 must not fetch a line that hit from the L2.
+A hit means that the line will be promoted to the L1 through the fill port, once, though the fill traffic and the request order can delay the promote without bound (see "A fill against a promote at the buffer SRAM" and "Request order"). The L1 must not fetch a line that hit from the L2.
 
 L1 probe
 ~~~~~~~~
@@ -162,6 +162,8 @@ n   name             counts
 
 A counter read starts a handshake into the core domain: the fabric side toggles a request bit that names the counter, the core side copies the counter into a snapshot register and echoes the request bit, and the fabric side finishes the read when the echoed bit equals its own. ``ahb_hreadyout`` is low while it waits, at most 12 ``fabric_clk`` cycles when the core is running. A handshake starts only when the echo equals the request bit, so a read that starts within 8 ``fabric_clk`` cycles after a reset of either domain ends (for a core reset, the fabric edge that clears the core-in-reset flag) can first wait for the echo of an earlier request to clear, and then waits at most 20 cycles in all. The value read is the counter at one core cycle between the data phase's start and its end, and a counter shows its events one core cycle after they happen. The snapshot is neither loaded nor cleared while the core is in reset, so a read that ends before the core-in-reset flag is seen returns the count from before the reset. When the core-in-reset flag rises in the cycle that the echo arrives, the read ends with ERROR.
 
+This snapshot rule is carried by the snapshot ECO, which is the block that the core top level takes. In it the snapshot keeps its value through a core reset and the counter index through a fabric reset (see "Resets"). The frozen block and the kit-update ECO clear both, so in them a read that ends in the two fabric edges after ``core_rst_n`` falls can return a mix of the old count and zero with OKAY.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -198,14 +200,10 @@ Invalidation against a fill, a demand hit or a promote
     A demand lookup that compares in the same cycle as the invalidation is ordered first: it hits and the entry becomes stale. Later lookups miss a stale or dropping entry. An invalidation that meets a pending entry in the cycle that its request is sent treats it as sent. The L1 applies every invalidation of X that it receives from the cycle of its own lookup of X until the last promote beat of X to the promoted line: the promoted data serves only the lookups made before the invalidation, and is not kept as a valid L1 line.
 
 A fill against a promote at the buffer SRAM
-    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. An entry is due for promotion from the cycle after it is both filled and hit up to and including the cycle in which the L1 takes its second promote beat. A request picked in the first cycle that an entry is due is still sent, and from the next cycle on no request is picked while any entry is due. When the L1 takes the second beat of the last due line in cycle p, picks resume in cycle p + 2. For a lookup on the ports in cycle n that hits a filled line, ``l2_req_valid`` can therefore be high in cycle n + 3, is low from cycle n + 4, and can be high again from cycle p + 3. Requests picked earlier are filled as usual. The order of promotes of different lines is free.
+    A fill beat writes the SRAM in the cycle after it is on the ports and always wins. A promote read waits for a cycle with no fill write. The order of promotes of different lines is free. Requests are picked without regard to promotes, so an L2 that sends a beat in every cycle delays promotes without bound. The promote ECO bounds the wait (see "Promote ECO").
 
-    With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port by cycle max(h + 18, f + 21) + 5k, where h is the cycle in which its hit is on ``demand{i}_hit`` and f the cycle in which the line's last fill beat is on the ports (for a line filled before its lookup, by h + 18 + 5k). The entry is due from cycle max(h - 1, f + 2), and k is the number of other lines with a promote beat offered from that cycle until this promote's first beat. k is at most 31, so a promote is offered within 173 cycles of its hit or 176 of its last fill beat, whichever is later, and within 18 or 21 when no other line is promoted meanwhile. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
-
-    The frozen block of release 1.0 picks requests without regard to promotes, so an L2 that sends a beat in every cycle delays its promotes without bound. The rule above is carried by the promote ECO.
-
-Requests in turn
-    Each pick takes the first pending entry that is not yet requested, counting round the 32 entries from the one after the entry last sent. A pending entry is therefore sent after at most 31 other requests. Release 1.0 picked the lowest entry, so an entry could wait for its request for as long as lower entries kept being allocated, and a demand hit on it was never promoted. This order is also carried by the promote ECO.
+Request order
+    Each pick takes the lowest pending entry that is not yet requested. A pending entry therefore waits for its request for as long as lower entries keep being allocated and requested (with L2_LIMIT at 1, or an L2 round trip over 8 cycles, for example), so the request wait, and the promote of a demand hit on that entry, have no bound. The promote ECO sends requests in turn.
 
 A fill for an entry that does not wait for one
     The beat is dropped and counted in FILL_DROP.
@@ -216,12 +214,25 @@ Resets
 Each reset passes a two-flop synchronizer in its own domain. The logic of a domain is in reset from the third rising edge of its clock at which its reset input is sampled low, until the second rising edge at which it is sampled high. The first transfer taken at the domain's ports is the one sampled at the third rising edge at which the reset is high. No port takes a transfer while the logic behind it is in reset: inputs are ignored, and ``l1_probe_valid``, ``l1_fill_valid``, ``l2_req_valid``, ``demand{i}_hit`` and ``ahb_hresp`` are low.
 
 Core reset alone
-    The window, the queue, the buffer's tags and states, its replacement and request pointers (back to entry 0, which decides the ``l2_req_id`` of the first requests), the promote and probe output stages, the credits (back to 8), the snapshot handshake's echo bit and the event counters are cleared. The snapshot register keeps its value. Outstanding probes, L2 requests and fills are forgotten, because the L1 and L2 share ``core_rst_n`` and clear their side too. The pair table is then swept, writing every set invalid, since the SRAMs power up with random contents. The sweep takes the 256 cycles that begin with the first cycle in which the ports take a transfer. A commit in the first 255 of them is not looked up, and one in the first 254 trains nothing. Neither drop is counted, and window searches and writes go on. TABLE_READY rises after it. The fabric domain keeps a core-in-reset flag, driven by a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``. While the flag is set, STATUS.CORE_RESET reads 1, a counter read ends at once with an ERROR response and starts no handshake, a counter read already waiting ends with ERROR, and the fabric side's request bit returns to its reset value. The core side's echo is delayed by one more ``fabric_clk`` stage than the flag, so the flag is seen first. The registers keep their values.
+    The window, the queue, the buffer's tags and states, its replacement pointer (back to entry 0, which decides the ``l2_req_id`` of the first requests), the promote and probe output stages, the credits (back to 8), the snapshot handshake's echo bit and the event counters are cleared. The snapshot register keeps its value (see "Event counters"). Outstanding probes, L2 requests and fills are forgotten, because the L1 and L2 share ``core_rst_n`` and clear their side too. The pair table is then swept, writing every set invalid, since the SRAMs power up with random contents. The sweep takes the 256 cycles that begin with the first cycle in which the ports take a transfer. A commit in the first 255 of them is not looked up, and one in the first 254 trains nothing. Neither drop is counted, and window searches and writes go on. TABLE_READY rises after it. The fabric domain keeps a core-in-reset flag, driven by a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``. While the flag is set, STATUS.CORE_RESET reads 1, a counter read ends at once with an ERROR response and starts no handshake, a counter read already waiting ends with ERROR, and the fabric side's request bit returns to its reset value. The core side's echo is delayed by one more ``fabric_clk`` stage than the flag, so the flag is seen first. The registers keep their values.
 
 Fabric reset alone
-    CTRL, THROTTLE, the fabric side of the snapshot handshake except the counter index, and the AHB state return to their reset values. The core logic first uses the reset values of CTRL and THROTTLE at the third or fourth rising edge of ``core_clk`` after the fabric edge at which the fabric logic enters reset. From then on ENABLE is low, so new lookups and training stop while the traffic already under way drains. The counters keep counting. During the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires, and an address phase is ignored.
+    CTRL, THROTTLE, the fabric side of the snapshot handshake except the counter index (see "Event counters"), and the AHB state return to their reset values. The core logic first uses the reset values of CTRL and THROTTLE at the third or fourth rising edge of ``core_clk`` after the fabric edge at which the fabric logic enters reset. From then on ENABLE is low, so new lookups and training stop while the traffic already under way drains. The counters keep counting. During the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires, and an address phase is ignored.
 
 Scan
 ----
 
 ``scan_en`` high shifts 16 chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``fabric_clk``, from ``scan_in[k]`` to ``scan_out[k]``. The SRAMs' enables are forced off while ``scan_en`` is high, so shift never writes them. Every clock gate passes the clock while ``scan_en`` is high. In functional mode ``scan_en`` must be low and ``scan_out`` is not specified. The chains and their lengths are listed in the scan report of the flow.
+
+Promote ECO
+-----------
+
+The promote ECO changes the buffer's request pick so that a promote and a pending entry's request wait a bounded time. It is not part of the block that the core top level takes, and the rules below do not hold at that block's ports.
+
+Promote hold
+    An entry is due for promotion from the cycle after it is both filled and hit up to and including the cycle in which the L1 takes its second promote beat. A request picked in the first cycle that an entry is due is still sent, and from the next cycle on no request is picked while any entry is due. When the L1 takes the second beat of the last due line in cycle p, picks resume in cycle p + 2. For a lookup on the ports in cycle n that hits a filled line, ``l2_req_valid`` can therefore be high in cycle n + 3, is low from cycle n + 4, and can be high again from cycle p + 3. Requests picked earlier are filled as usual, and a fill beat still wins the SRAM.
+
+    With ``l1_fill_ready`` high, the first beat of a promote is offered on the fill port by cycle max(h + 18, f + 21) + 5k, where h is the cycle in which its hit is on ``demand{i}_hit`` and f the cycle in which the line's last fill beat is on the ports (for a line filled before its lookup, by h + 18 + 5k). The entry is due from cycle max(h - 1, f + 2), and k is the number of other lines with a promote beat offered from that cycle until this promote's first beat. k is at most 31, so a promote is offered within 173 cycles of its hit or 176 of its last fill beat, whichever is later, and within 18 or 21 when no other line is promoted meanwhile. The plan derives the bound. It holds for every pattern of fill beats that this specification allows, a beat in every cycle included.
+
+Requests in turn
+    Each pick takes the first pending entry that is not yet requested, counting round the 32 entries from the one after the entry last sent, and from entry 0 after a core reset. A pending entry is therefore sent after at most 31 other requests.

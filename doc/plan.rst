@@ -3,7 +3,7 @@ l1d_prefetch plan
 
 The block is the L1 data cache's pointer-chase prefetcher, one instance per core. It learns pairs of producer and consumer loads from the committed load stream. A producer is a load whose loaded value a later load (its consumer) uses as its base register. When a trained producer commits again, the block computes its consumers' lines from the new loaded value and probes the L1 for them. A probe that misses fetches the line from the L2 into a 32-line prefetch buffer, so that unused lines stay out of the L1. A probe that hits the L1 or an MSHR moves on to the same producer's next consumer. A demand lookup that hits the buffer is answered with the buffer entry, and the line is then promoted into the L1 through its fill port.
 
-The learning scheme is Roth, Moshovos and Sohi's dependence-based prefetching with the feedback extension described in "Feedback prefetching mechanism for linked data structures" (sections 1.2 and 2.2). The ports, registers and every outcome at the ports are in the interface specification (l1d_prefetch interface). This plan covers the units, the pipelines, the floorplan, clocking and the budgets.
+The learning scheme is Roth, Moshovos and Sohi's dependence-based prefetching with the feedback extension described in "Feedback prefetching mechanism for linked data structures" (sections 1.2 and 2.2). The ports, registers and every outcome at the ports are in the interface specification (l1d_prefetch interface). This plan covers the units, the pipelines, the floorplan, clocking and the budgets. The block that the core top level takes is the snapshot ECO, which carries one change of the counter snapshot onto the kit-update ECO's routed database (see Functional ECOs). The promote ECO, with a new request pick, is not delivered.
 
 Units
 -----
@@ -99,7 +99,7 @@ Victim choice
     A free entry, else a filled entry with neither hit nor stale. Each kind is searched from a circular replacement pointer that moves past every allocated entry, so entries are reused in allocation order. The victim of a cycle is masked out of both demand compares of that cycle, and a demand lookup of the line being allocated hits the new entry.
 
 Requests and credits
-    A pending entry that is not yet requested is requested when the block holds a credit, fewer than L2_LIMIT requests are outstanding and ``promote_hold`` is clear (see Promote hold). The pick takes the first such entry after the one sent last, and wraps to the lowest one when none lies after it, so the entries are served in turn. The entries after the last one sent are held as a 32-bit mask (``request_above``), all ones after a core reset, because the pick lies on the request line's path and a pointer would add its decode to it. ``outstanding_count`` counts a request from its pick until the cycle in which its last beat writes the SRAM, and falls at the end of that cycle. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
+    A pending entry that is not yet requested is requested when the block holds a credit and fewer than L2_LIMIT requests are outstanding, lowest entry first (``request_pick``). The pick takes no account of promotes, so the promote wait has no bound (see Known weaknesses). ``outstanding_count`` counts a request from its pick until the cycle in which its last beat writes the SRAM, and falls at the end of that cycle. The entry is marked requested in the cycle it is picked, one cycle before ``l2_req_valid``, and that is the cycle in which an invalidation treats it as sent. Credits start at 8 after a core reset, and a returned credit can be used two cycles after its pulse.
 
 Fill
     A beat for a pending, requested entry writes its SRAM row in the cycle after it arrives. After both beats the entry is filled, or freed if dropping. A fill and an invalidation of one entry in the same cycle apply the fill first.
@@ -107,7 +107,9 @@ Fill
 Promote
     An entry that is filled and hit is promoted: its two rows are read, beat 0 first, into a two-entry output stage, in cycles with no fill write. The lowest such entry goes first. Only one promote is in progress at a time, and it starts when the output stage is empty, because ``l1_fill_ready`` does not reach the start decision. With ready high that is one line every 5 cycles. The entry is free from the cycle after the L1 takes the second beat.
 
-Promote hold
+Promote ECO pick
+    The promote ECO changes the request select, and is not delivered (see Functional ECOs). Its pick takes the first pending entry after the one sent last, and wraps to the lowest one when none lies after it, so the entries are served in turn. The entries after the last one sent are held as a 32-bit mask (``request_above``), all ones after a core reset, because the pick lies on the request line's path and a pointer would add its decode to it.
+
     A flop (``promote_hold``) is set in the cycle after any entry is due, and while it is set no pick is sent and no entry is marked requested. An entry is due while it is filled and hit, up to and including the cycle in which the L1 takes its second promote beat. When the L1 takes the second beat of the last due line in cycle p, the hold clears in cycle p + 2, and a request that waited for it is on ``l2_req_valid`` in cycle p + 3. The fill beats that can still take the SRAM are then those of the lines already requested, and ``outstanding_count`` keeps them to L2_LIMIT, at most 8, the same as the credits. A fill stream therefore ends within 16 beats, and the promote reads get their cycles.
 
     The bound, for a lookup on the ports in cycle n that hits a filled entry, with ``l1_fill_ready`` high:
@@ -120,12 +122,14 @@ Promote hold
     - When the line is still pending at the compare, its last beat on the ports in cycle f writes in cycle f + 1, and the entry is due in cycle max(n, f) + 2. The same steps with max(n, f) in place of n give max(h + 18, f + 21) + 5k, with h = n + 3. A lookup in cycles f - 3 to f - 1 is answered in cycles f to f + 2, and its promote can be offered up to 21 + 5k cycles after f, later than 18 + 5k after the hit.
     - The 16 beats rest on ``outstanding_count`` falling only in the cycle of a line's last write. Were it to fall when the beat is on the ports, a pick in cycle n + 2 could add a ninth line. The credits alone bound nothing here, since the L2 may return a credit before it fills.
 
-    The hold costs nothing while no promote is due. While one is due the L2 requests wait, so under a stream of demand hits the prefetches reach the L2 later, and more pending entries can wait for a request. The probe and search rates do not depend on it. Without the hold (the frozen block of release 1.0) an L2 that sends a beat in every cycle takes every SRAM cycle while the block keeps requesting, and a promote waits as long as the stream lasts.
+    The hold costs nothing while no promote is due. While one is due the L2 requests wait, so under a stream of demand hits the prefetches reach the L2 later, and more pending entries can wait for a request. The probe and search rates do not depend on it.
 
 Registers and the snapshot handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``prefetch_regs`` holds CTRL, THROTTLE and the AHB state on ``fabric_clk`` and the event counters on ``core_clk``. CTRL.ENABLE and the THROTTLE fields cross into the core domain through one ``sync_2ff`` a bit. A counter read crosses by the snapshot handshake of the interface specification. The counter index is loaded only when a read starts, and the snapshot only at the core edge after a cycle in which the synchronized request differs from the echo and the core is not in reset, so both are qualified by the synchronized toggle. Neither has a reset. The fabric side can end a read with the snapshot up to two fabric edges after ``core_rst_n`` falls, before the flag reaches its logic, while the core domain is in reset from the third core edge after the fall. A snapshot that the core reset cleared could therefore change under that read and give a mix of the old count and zero with OKAY, which is what the frozen block of release 1.0 does. A fabric reset can cut off a read while the core samples the index, so the index also keeps its value through a reset. An assertion in ``prefetch_regs`` fails when the snapshot changes at any other edge. The core-in-reset flag is a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``, and the echo passes three flops, one more than the flag. A new handshake starts only when the echo equals the request bit. After a short core reset the echo of a read that the reset cut off can still be in the fabric synchronizer when the flag clears, and without that rule it would end the next read at once with an earlier snapshot.
+``prefetch_regs`` holds CTRL, THROTTLE and the AHB state on ``fabric_clk`` and the event counters on ``core_clk``. CTRL.ENABLE and the THROTTLE fields cross into the core domain through one ``sync_2ff`` a bit. A counter read crosses by the snapshot handshake of the interface specification. The counter index is loaded only when a read starts, and the snapshot only at the core edge after a cycle in which the synchronized request differs from the echo, so both are qualified by the synchronized toggle. The core-in-reset flag is a two-flop synchronizer of ``core_rst_n`` on ``fabric_clk``, and the echo passes three flops, one more than the flag. A new handshake starts only when the echo equals the request bit. After a short core reset the echo of a read that the reset cut off can still be in the fabric synchronizer when the flag clears, and without that rule it would end the next read at once with an earlier snapshot.
+
+The snapshot ECO, which the core top level takes, also holds the snapshot through a core reset. The fabric side can end a read with the snapshot up to two fabric edges after ``core_rst_n`` falls, before the flag reaches its logic, while the core domain is in reset from the third core edge after the fall. A snapshot that the core reset clears can therefore change under that read and give a mix of the old count and zero with OKAY, which is what the frozen block and the kit-update ECO do. In the snapshot ECO the snapshot has no reset and loads only outside a core reset, and the counter index has no reset either, because a fabric reset can cut off a read while the core samples the index. The assertion ``snapshot_hold`` in its ``prefetch_regs`` fails when the snapshot changes at any other edge. The promote ECO carries the same change.
 
 Pipelines
 ---------
@@ -158,7 +162,7 @@ Throughput
 Protocol models
 ---------------
 
-The buffer's line protocol is model-checked in Murphi by ``make model`` (rumur, outside CI), before and beside the RTL. Both models check ownership (no line held twice, no line both in the L1 and demand-visible in the buffer, one outstanding request per line), data (a line version that stores advance), order (every reported hit promoted once, beat 0 first) and deadlock (liveness of hits, pending entries and queue entries). The pipeline model also checks that fill writes take at most as many promote reads as there are fill beats in flight. Core reset is left out of both.
+The buffer's line protocol is model-checked in Murphi by ``make model`` (rumur, outside CI), before and beside the RTL. Both models check ownership (no line held twice, no line both in the L1 and demand-visible in the buffer, one outstanding request per line), data (a line version that stores advance), order (every reported hit promoted once, beat 0 first) and deadlock (liveness of hits, pending entries and queue entries). The pipeline model also checks that fill writes take at most as many promote reads as there are fill beats in flight. Core reset is left out of both. Both models include the promote ECO's hold, and the delivered block's pick is the one of the fault ``no-promote-hold`` below, which fails that check.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +179,9 @@ The buffer's line protocol is model-checked in Murphi by ``make model`` (rumur, 
 
 We model the SRAM port with a count of promote reads that a fill write took since the last read. Rumur's liveness asks only that a state where the property holds stays reachable, and some choice of the L1 or the L2 always opens a gap in the fills, so a promote starved by fills never fails a liveness property. The count must stay at or below 6, which is the most fill beats that three credits leave in flight once the hold flop is set. The bound is tight: the model reaches 6, and a run with a bound of 5 fails.
 
-The earlier pipeline model, with two entries and two credits, could not show the weakness of release 1.0. While one entry waits for its promote, only the other entry fills, and its round trip (allocation, pick, request at the L2) leaves three cycles without a fill write after every two beats. Two credits returned a cycle after the last beat carry at most four beats in five cycles even with more entries. The second start state adds the buffer's other entries and a third credit, which gives a beat in every cycle.
+The earlier pipeline model, with two entries and two credits, could not show the unbounded promote wait of the release 1.0 pick. While one entry waits for its promote, only the other entry fills, and its round trip (allocation, pick, request at the L2) leaves three cycles without a fill write after every two beats. Two credits returned a cycle after the last beat carry at most four beats in five cycles even with more entries. The second start state adds the buffer's other entries and a third credit, which gives a beat in every cycle.
 
-With ``make model MODEL_FAULT=no-promote-hold`` the pick ignores the hold flop, as in release 1.0, and the count passes 6 after 12 cycles. In the trace (cycles of the model, whose inputs are the ports of the cycle before):
+With ``make model MODEL_FAULT=no-promote-hold`` the pick ignores the hold flop, as in the delivered block, and the count passes 6 after 12 cycles. In the trace (cycles of the model, whose inputs are the ports of the cycle before):
 
 - Cycle 1: a miss answer for line 1 allocates entry 0, and a lookup of line 1 in the same cycle hits it through the allocation bypass. The first credit goes to another entry's line.
 - Cycles 2 and 3: entry 0 is requested, entry 1 is allocated for line 0 and requested, and the credits are all used.
@@ -201,12 +205,12 @@ fault (``MODEL_FAULT=``)     model             found as
 ``inval-drops-hit``          message           reported hit never promoted (liveness)
 ============================ ================= ==============================================
 
-On two threads the message model reaches 2,106,814 states in 81 s and the pipeline model 99,937 states in 62 s, of which 67,820 are without the other entries. Neither model checks the promote bound in cycles (max(h + 18, f + 21) + 5k) or the 16 beats behind it, which need eight credits, nor the request order of the interface specification ("Requests in turn"), which two modelled entries cannot show. The bench checks both.
+On two threads the message model reaches 2,106,814 states in 81 s and the pipeline model 99,937 states in 62 s, of which 67,820 are without the other entries. Neither model checks the promote bound in cycles (max(h + 18, f + 21) + 5k) or the 16 beats behind it, which need eight credits, nor the request order of the interface specification ("Requests in turn"), which two modelled entries cannot show. The promote ECO's bench checks both.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (1.176 ns) clocks every unit except the AHB side of ``prefetch_regs``, which runs on ``fabric_clk`` (2.5 ns). Every flop except the counter index and the snapshot has a synchronous reset, because the kit's only scan flop (SDFH) has no reset pin. Each reset input passes a ``sync_2ff`` in its own domain, and the synchronized reset opens every ``clock_gate`` of its domain while it is asserted, so that gated flops are cleared too. ``clock_gate`` holds an integrated clock gate cell of drive 2 or more, with its test enable on ``scan_en``. Registers are gated by entry: window entries, queue entries, buffer tags, the output stages and the registers.
+``core_clk`` (1.176 ns) clocks every unit except the AHB side of ``prefetch_regs``, which runs on ``fabric_clk`` (2.5 ns). Every flop has a synchronous reset, because the kit's only scan flop (SDFH) has no reset pin. The snapshot ECO leaves the counter index and the snapshot without one (see Registers and the snapshot handshake). Each reset input passes a ``sync_2ff`` in its own domain, and the synchronized reset opens every ``clock_gate`` of its domain while it is asserted, so that gated flops are cleared too. ``clock_gate`` holds an integrated clock gate cell of drive 2 or more, with its test enable on ``scan_en``. Registers are gated by entry: window entries, queue entries, buffer tags, the output stages and the registers.
 
 Crossings
     ======================================== ================================ ====================================
@@ -308,12 +312,33 @@ Wire estimates
 Repair margins
     Setup is repaired to zero slack and hold to 10 ps, after the tree and on global route wires. On the extracted routed wires, slew and hold are repaired first, hold to 5 ps, and each net that this changes is estimated from placement, since the router's guides miss some pins. Every net touched is routed again, and rerouted nets detour round the wires already drawn: in run R9 a repair of 239 cells rerouted 466 nets and took setup from -8.6 ps to -152.6 ps. Setup on the routed wires is therefore repaired last, and only by swapping cells to a faster threshold flavour, which the kit draws with the same metal, so no wire changes (run R9b: -64.7 ps to -0.4 ps with seven swaps). The swaps are chosen in a timing session and made in a session without the router, because the incremental global route that a swap needs in the timing session drops the wires of the nets that it marks. Hold misses left after that route are closed the same way, by moving cells of the failing path to a slower flavour, and a swap stays only if setup holds at every corner (on R12's routed database: -2.1 ps of FF hold to +2.1 ps with four swaps). The SRAM inputs need 50 ps of hold at every corner, which their Liberty hold arcs carry. Hold repair on global route and routed wires may use the kit's hold buffers (HB1xp67 to HB4xp67), which the late kit update leaves allowed. Slew and setup repair may not, since slew repair in R7 took an HB1xp67 as a load buffer and its 913 ps edge cost 330 ps on one path. The flow repairs setup to zero slack and does not hold the 30 ps kept for the late kit update, so the update's ECO carries its whole loss (48.9 ps of SS setup on the extracted database of run R13b, 40.2 ps on R11). The ECO repairs slew, to 4% under the limit, and hold on the frozen database's extraction under the update, routes the touched nets again and then takes setup back by threshold swaps, as the repair on routed wires does. Resizing for setup before that route was tried and lost far more to the detours of the rerouted nets than it gained (run record "Late kit update and its ECO"). The slew margin is meant for the change that the rerouted nets make to their neighbours' extraction: in run E4, repaired to the limit itself, a net read 314.6 ps before the route and 321.7 ps after it, against 320. In run E6 the margin did not cover it: a net read 297.0 ps before the route and 323.5 ps after it. The ECO therefore ends with a slew swap on the routed wires. The driver of each net whose pins lie within 3% of the limit (310.4 ps) on the extraction of the routed ECO moves to its fastest flavour, which the kit draws with the same metal, so that no wire changes. The swaps are judged together, since judged one at a time each took over a minute of timing update in a trial on a placed database. A swapped cell that lies on a path below the setup floor (the repair's margin, or the figure before the swaps if lower) or the hold floor (zero, or the figure before if lower), or that loads a net of such a path, goes back to its flavour, and the stage fails if the floors still do not hold. In run E7 it swapped one driver, an AO32x1 of the pair table whose five loads read 323.5 ps at SS, to its SLVT flavour, and left no pin over 310.4 ps, with SS setup and FF hold unchanged (run record "Leaf buffers and the ECO's slew margin"). A margin of 30 ps at every repair would add buffers and upsized cells across the block, in the areas where the router is already short.
 
+Functional ECOs
+---------------
+
+RTL changes made after release 1.0 are carried by functional ECOs on the kit-update ECO's routed database, so the frozen RTL and scripts stay as they are. The stages are one make template (``flow/functional_eco.mk``) with the scripts ``flow/patch_link.tcl``, ``flow/functional_patch.py`` and ``flow/functional_eco.tcl``, and each ECO is an instance of it (``flow/snapshot.mk``, ``flow/promote.mk``). An ECO's patches are applied in order to a copy of ``rtl/`` and ``tb/`` under ``build/``, and the copy is synthesized with the frozen settings and with the update's barred cells left out.
+
+============ =============================== ========================= ===================================
+ECO          patches, in order               sign-off configuration    state
+============ =============================== ========================= ===================================
+snapshot     ``eco/snapshot/snapshot.patch`` ``l1d_prefetch_snapshot`` delivered to the core top level
+promote      ``eco/promote/promote.patch``,  ``l1d_prefetch_promote``  not delivered, timing not closed
+             ``eco/promote/snapshot.patch``
+============ =============================== ========================= ===================================
+
+Patch stage
+    The patch stage links the patched netlist and compares it with the database. Every net gets a 4,096-bit simulation word from random values at the registers, macros and input ports. The values are drawn with a probability of one from 1/128 to 127/128, and in some segments as one shared word with a few bits flipped, so that priority chains and wide compares see both outcomes. An endpoint (a data input of a register, clock gate or macro, or an output port) whose word differs has changed. One whose cone reaches a new register or a redriven select stays unchanged only with a SAT proof. A changed endpoint's fan-in cone is copied from the patched netlist back to database nets that a SAT proof (Glucose, over the same register, macro and port variables) shows equal. Gates that no longer drive anything are removed. Each new flop becomes the database's scan flop, takes the clock leaf and scan enable of the first changed register, and joins that register's chain right after it. Each new cell starts at the mean of its placed neighbours. A change that moves no endpoint's word outside the proven cones would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
+
+Kept select
+    Where a change is the select of a multiplexer alone, copying every changed cone would copy the whole multiplexer. Such an ECO keeps the select as a net in its synthesis and in a reference synthesis of the frozen RTL, which serves only to find the old select in the database. Only the promote ECO keeps one (``request_pick``), since a copy of every changed cone there takes the whole 42-bit request line multiplexer behind the pick (1,794 cells in run PR1). The database nets that carry the old pick or its complement are found by their words and a SAT proof against the reference synthesis, and each is driven from a copy of the new pick through a buffer or inverter in its old driver's place. The database is then compared as it will be after that change, so the multiplexer, the identifier encoder and the request marks behind the pick stay. The new pick is copied first, and its copy uses no net behind the old pick.
+
+Repair stage
+    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. A patch can lengthen the paths into output port registers, which have hundreds of ps to spare on their output side. A port register that still fails setup after the first repair therefore gets a clock buffer of its own behind its leaf, one stage a pass and two at most, while its latest arrival stays 18 ps or more inside the window of 5% of the period after the mean arrival, and setup is repaired again after each pass. In the promote ECO these are the L2 request's port registers, behind the new pick. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO.
+
+Snapshot ECO
+    ``eco/snapshot/snapshot.patch`` changes ``prefetch_regs`` as described under Registers and the snapshot handshake, with the assertion ``snapshot_hold``, and adds the bench test ``snapshot_reset``, which follows the core reset test in the same run (``+test=core_reset +then=snapshot_reset``), since the bench allows twelve runs. The ECO keeps no select, so it has no reference synthesis. ``make snapshot`` builds it, ``make snapshot-views`` writes its views and ``make snapshot-signoff`` runs its sign-off, report and own checks. ``make snapshot-test`` runs the bench, coverage and mutants of the patched RTL, and is part of CI. ``make signoff`` rebuilds the frozen block, the kit-update ECO and the snapshot ECO, each with its sign-off, report and own checks.
+
 Promote ECO
-    The promote hold, the request order and the snapshot that no core reset changes came after release 1.0. They are carried by a functional ECO on the kit-update ECO's routed database, so the frozen RTL and scripts stay as they are and ``make signoff`` still rebuilds the frozen block and its kit-update ECO as released. ``eco/promote/promote.patch`` (buffer RTL and bench) and then ``eco/promote/snapshot.patch`` (registers RTL and bench) are applied to a copy under ``build/``. The hold clears the request select's allowed term, so every use of the pick keeps its release 1.0 form and only the pick itself changes. The copy is synthesized with the frozen settings, with the update's barred cells left out and the pick (``request_pick``) kept as a net. The frozen RTL is synthesized once more with the same net kept, only to find the old pick in the database.
-
-    The patch stage links both netlists and compares them with the database. Every net gets a 4,096-bit simulation word from random values at the registers, macros and input ports. The values are drawn with a probability of one from 1/128 to 127/128, and in some segments as one shared word with a few bits flipped, so that priority chains and wide compares see both outcomes. Copying every changed cone would copy the whole 42-bit request line multiplexer behind the pick (1,794 cells in run PR1). Instead, the database nets that carry the old pick or its complement are found by their words and a SAT proof against the reference synthesis, and each is driven from a copy of the new pick through a buffer or inverter in its old driver's place. The database is then compared as it will be after that change, so the multiplexer, the identifier encoder and the request marks behind the pick stay. An endpoint (a data input of a register, clock gate or macro, or an output port) whose word differs has changed. One whose cone reaches a new register or a redriven pick stays unchanged only with a SAT proof. A changed endpoint's fan-in cone is copied from the patched netlist back to database nets that a SAT proof (Glucose, over the same register, macro and port variables) shows equal. The new pick is copied first, and its copy uses no net behind the old pick. Gates that no longer drive anything are removed. Each new flop becomes the database's scan flop, takes the clock leaf and scan enable of the first changed register, and joins that register's chain right after it. Each new cell starts at the mean of its placed neighbours.
-
-    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. The new pick lengthens the paths into the L2 request's port registers, which have hundreds of ps to spare on their output side. A port register that still fails setup after the first repair therefore gets a clock buffer of its own behind its leaf, one stage a pass and two at most, while its latest arrival stays 18 ps or more inside the window of 5% of the period after the mean arrival, and setup is repaired again after each pass. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO. A change that moves no endpoint's word outside the proven cones would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
+    ``eco/promote/promote.patch`` changes the buffer RTL to the pick under Promote ECO pick and adds the bench test ``promote_bound``, and ``eco/promote/snapshot.patch`` is the snapshot change rebased onto it. The hold clears the request select's allowed term, so every use of the pick keeps its release 1.0 form and only the pick itself changes. ``make promote`` builds it. The promote ECO is not delivered, because its timing does not close yet. Its last run, PR8 at commit ``df85c67``, routes to zero DRC markers with +1.2 ps of SS setup, but misses FF hold by 2.1 ps (TNS -3.4 ps) after the threshold swaps. Its patches and ``flow/promote.mk`` stay in the tree, outside ``make signoff`` and CI. It runs at ``df85c67``. At later commits ``make promote`` runs the same stages through the template, and no such run has been made to the end.
 
 Sizes and margins
 -----------------
@@ -370,6 +395,8 @@ Known weaknesses
 
 These were found by reasoning, by the protocol models or while writing the bench, and are not yet fixed or bounded.
 
+- Promote reads wait while fill beats arrive in consecutive cycles, and the request pick takes no account of promotes, so an L2 that fills every cycle delays promotes without bound. The bench's L2 leaves a free cycle after three beats. The promote ECO's hold bounds the wait (see Promote ECO pick), but it is not delivered.
+- The request pick takes the lowest pending entry, so with L2_LIMIT at 1, or an L2 round trip over 8 cycles, a pending entry can wait for its request for as long as lower entries are allocated again, and a demand hit on it is not promoted meanwhile. The promote ECO's order in turn would send it after at most 31 other requests.
 - A promote starts only when its output stage is empty, so promotes run at one line every 5 cycles at best.
 - The walker's duplicate compare does not wait for the buffer's answer, so a candidate can be dropped for a line that the walker then does not probe.
 - ``ahb_hsize`` is ignored, so a byte or halfword write writes the whole register.

@@ -109,7 +109,7 @@ reason = "the counter index is a fabric register that changes when a read starts
 scheme = "qualified"
 from = ["u_prefetch_regs.snapshot"]
 to = ["u_prefetch_regs.ahb_hrdata"]
-reason = "the snapshot holds from its load until the next request or a core reset, and the read data takes it when the synchronized echo equals the request bit; a read that ends in the two fabric edges after core_rst_n falls, before the core-in-reset flag reaches the fabric logic, can take it while the reset clears it and return a mix of the old count and zero with OKAY, which the promote ECO removes (Plan, Registers and the snapshot handshake)"
+reason = "the snapshot holds from its load until the next request or a core reset, and the read data takes it when the synchronized echo equals the request bit; a read that ends in the two fabric edges after core_rst_n falls, before the core-in-reset flag reaches the fabric logic, can take it while the reset clears it and return a mix of the old count and zero with OKAY, which the snapshot ECO removes (Plan, Registers and the snapshot handshake)"
 
 # POWER AND IR DROP
 # The specification takes each SRAM as 3 mW for the IR analysis.

@@ -51,8 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
-      "+test=snapshot_reset",
+      "+test=core_reset +then=snapshot_reset",
       "+test=fabric_reset",
       "+test=backpressure",
       "+test=evict_race",

@@ -61,10 +61,12 @@
  endmodule
 --- a/tb/bench_tests.svh
 +++ b/tb/bench_tests.svh
-@@ -2137,6 +2137,173 @@
+@@ -2137,8 +2137,175 @@
      finish_run();
    endtask
  
+-  task automatic run_test();
+-    case (test_name)
 +  // SNAPSHOT RESET
 +  // Core edges that sample core_rst_n low. The core logic is in reset from the third.
 +  int      core_low_edges;
@@ -232,17 +234,47 @@
 +  endtask
 +
 +
-   task automatic run_test();
-     case (test_name)
++  task automatic run_named(string name);
++    case (name)
        "workload": test_workload();
-@@ -2150,6 +2317,7 @@
+       "latency": test_latency();
+       "core_reset": test_core_reset();
+@@ -2150,9 +2317,34 @@
        "training": test_training();
        "registers": test_registers();
        "random": test_random();
 +      "snapshot_reset": test_snapshot_reset();
        default: begin
-         $display("BENCH FAIL: unknown test %s", test_name);
+-        $display("BENCH FAIL: unknown test %s", test_name);
++        $display("BENCH FAIL: unknown test %s", name);
          $finish;
+       end
+     endcase
+   endtask
++
++  // A test returns from finish_run only when another follows it. The next one starts with a
++  // fabric reset, so the model takes the register reset values here.
++  task automatic run_test();
++    string follows;
++    follows = then_name;
++    run_named(test_name);
++    if (follows == "" || failed)
++      return;
++    test_name = then_name;
++    then_name = "";
++    model.enable = 0;
++    model.issue_gap = 0;
++    model.l2_limit = 8;
++    l1.delay_min = 1;
++    l1.delay_max = 4;
++    l1.in_order = 0;
++    l2.fill_min = 2;
++    l2.fill_max = 12;
++    l2.credit_min = 1;
++    l2.credit_max = 10;
++    $display("test %s follows in this run", test_name);
++    run_named(test_name);
++  endtask
 --- a/tb/l1d_prefetch_tb.sv
 +++ b/tb/l1d_prefetch_tb.sv
 @@ -15,6 +15,7 @@
@@ -261,7 +293,24 @@
      gap = -1;
      poll_status = 0;
      polls = 0;
-@@ -883,6 +885,7 @@
+@@ -56,6 +58,7 @@
+ 
+   // RUN SETTINGS
+   string  test_name;
++  string  then_name;                               // test that follows in the same run, or empty
+   longint seed;
+   real    core_period;
+   real    fabric_period;
+@@ -65,6 +68,8 @@
+   initial begin
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
++    if (!$value$plusargs("then=%s", then_name))
++      then_name = "";
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     if (!$value$plusargs("period_ns=%f", core_period))
+@@ -883,6 +888,7 @@
    longint  last_data_end;
    int      core_high_edges;
    longint  core_reset_end;
@@ -269,7 +318,7 @@
    longint  fabric_reset_end;
    bit      reg_enable;
    bit [3:0] reg_gap;
-@@ -957,6 +960,8 @@
+@@ -957,6 +963,8 @@
      core_high_edges = core_rst_n === 1'b1 ? core_high_edges + 1 : 0;
      if (core_high_edges == 2)
        core_reset_end = fabric_cycle;
@@ -278,7 +327,7 @@
  
      if (data_op != null && data_done)
        last_data_end = fabric_cycle;
-@@ -1051,7 +1056,10 @@
+@@ -1051,7 +1059,10 @@
            earliest = last_assert + head.after_assert;
          if (head.gap >= 0)
            earliest = last_data_end + head.gap;
@@ -290,7 +339,7 @@
            address_op = ahb_queue.pop_front();
            hready_hold = address_op.hready_low;
          end
-@@ -1167,6 +1175,7 @@
+@@ -1167,6 +1178,7 @@
      last_data_end = 0;
      core_high_edges = 0;
      core_reset_end = -100;
@@ -298,3 +347,22 @@
      fabric_reset_end = -100;
      hready_hold = 0;
      data_done = 0;
+@@ -1379,7 +1391,8 @@
+     if (idle_total() == 0)
+       bench_error("no IDLE or BUSY address phase with HSEL high was checked");
+     report_errors();
+-    $display("FIGURE cycles %0d", cycle);
++    if (then_name == "")
++      $display("FIGURE cycles %0d", cycle);
+     if (error_count != 0 || failed) begin
+       if (!failed)
+         $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+@@ -1390,6 +1403,8 @@
+     $display("test %s: %0d probes, %0d answers, %0d L2 requests, %0d promotes, counters %0d %0d %0d %0d %0d %0d %0d %0d",
+              test_name, model.count[PROBE], l1.answered, l2.received, l1.promotes,
+              model.count[0], model.count[1], model.count[2], model.count[3], model.count[4], model.count[5], model.count[6], model.count[7]);
++    if (then_name != "")
++      return;
+     $display("BENCH PASS");
+     $finish;
+   endtask
