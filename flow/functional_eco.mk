@@ -47,8 +47,7 @@ $(1)_PATCH_INPUTS = $$($(1)_BUILD)/1_synth.v $$(if $$($(1)_SELECT),$$($(1)_REFER
 $$($(1)_BUILD)/$(1)_patch.inputs: $(1)-synth flow-force
 	@$$(call flow_stamp,$$@,$$($(1)_PATCH_INPUTS),SCAN)
 
-$$(addprefix $$($(1)_BUILD)/$(1)_,patch.odb repair.odb route.odb route.spef route_repair.odb repair_route.odb \
-  repair_route.spef swap.odb slew.odb final.odb final.gds) \
+$$(addprefix $$($(1)_BUILD)/$(1)_,patch.odb repair.odb route.odb route.spef swap.odb slew.odb final.odb final.gds) \
   $$($(1)_VIEWS_DIR)/%: private FLOW_LOGS = $$($(1)_BUILD)/logs
 
 $$($(1)_BUILD)/$(1)_patch.odb: $$($(1)_BUILD)/$(1)_patch.inputs
@@ -81,38 +80,19 @@ $$($(1)_BUILD)/$(1)_route.spef: $$($(1)_BUILD)/$(1)_route.odb flow/extract.tcl
 	@$$(call flow_run,$(1)_route_extract,$$($(1)_ENV) INPUT=$$< SPEF=$$@.tmp $(OPENROAD) -no_init -exit flow/extract.tcl)
 	mv $$@.tmp $$@
 
-# REPAIR ON ROUTED WIRES
-# Hold repaired on the estimate before the route does not hold on the routed
-# wires: in SE1 a new gate between an AHB address port and the counter index
-# read +3.3 ps of FF hold on the estimate and -0.6 ps once routed. Slew and
-# hold are repaired again on the extraction, as in the frozen flow's route
-# repair, and the touched nets routed again.
-$$($(1)_BUILD)/$(1)_route_repair.odb: $$($(1)_BUILD)/$(1)_route.odb $$($(1)_BUILD)/$(1)_route.spef \
-    flow/route_repair.tcl flow/eco_procs.tcl flow/timing.tcl $(FLOW_CONSTRAINTS)
-	@$$(call flow_run,$(1)_route_repair,$$($(1)_ENV) INPUT=$$< SPEF=$$($(1)_BUILD)/$(1)_route.spef OUTPUT=$$@ \
-	  $(OPENROAD) -no_init -exit flow/route_repair.tcl)
-	@cat $$($(1)_REPORTS)/route_repair_timing.rpt
-
-$$($(1)_BUILD)/$(1)_repair_route.odb: $$($(1)_BUILD)/$(1)_route_repair.odb flow/incremental_route.tcl
-	@$$(call incremental_route,$$<,$$@,$$($(1)_BUILD)/logs,$$($(1)_ENV),$(1)_repair_drt_violations.rpt)
-
-$$($(1)_BUILD)/$(1)_repair_route.spef: $$($(1)_BUILD)/$(1)_repair_route.odb flow/extract.tcl
-	@$$(call flow_run,$(1)_repair_route_extract,$$($(1)_ENV) INPUT=$$< SPEF=$$@.tmp $(OPENROAD) -no_init -exit flow/extract.tcl)
-	mv $$@.tmp $$@
-
 # SWAPS AND FINISH
 # The same threshold and slew swaps on the routed wires as the kit-update ECO.
-$$($(1)_BUILD)/$(1)_swap.odb: $$($(1)_BUILD)/$(1)_repair_route.odb $$($(1)_BUILD)/$(1)_repair_route.spef \
+$$($(1)_BUILD)/$(1)_swap.odb: $$($(1)_BUILD)/$(1)_route.odb $$($(1)_BUILD)/$(1)_route.spef \
     flow/route_swap.tcl flow/apply_swaps.py
-	@$$(call flow_run,$(1)_swap,$$($(1)_ENV) INPUT=$$< SPEF=$$($(1)_BUILD)/$(1)_repair_route.spef \
+	@$$(call flow_run,$(1)_swap,$$($(1)_ENV) INPUT=$$< SPEF=$$($(1)_BUILD)/$(1)_route.spef \
 	  SWAPS=$$($(1)_BUILD)/$(1)_swaps.txt $(OPENROAD) -no_init -exit flow/route_swap.tcl)
 	@cat $$($(1)_REPORTS)/route_swap_timing.rpt
 	@$$(call flow_run,$(1)_apply,INPUT=$$< SWAPS=$$($(1)_BUILD)/$(1)_swaps.txt OUTPUT=$$@ \
 	  $(OPENROAD) -python -exit flow/apply_swaps.py)
 
-$$($(1)_BUILD)/$(1)_slew.odb: $$($(1)_BUILD)/$(1)_swap.odb $$($(1)_BUILD)/$(1)_repair_route.spef \
+$$($(1)_BUILD)/$(1)_slew.odb: $$($(1)_BUILD)/$(1)_swap.odb $$($(1)_BUILD)/$(1)_route.spef \
     flow/eco_slew_swap.tcl flow/apply_swaps.py
-	@$$(call flow_run,$(1)_slew_swap,$$($(1)_ENV) INPUT=$$< SPEF=$$($(1)_BUILD)/$(1)_repair_route.spef \
+	@$$(call flow_run,$(1)_slew_swap,$$($(1)_ENV) INPUT=$$< SPEF=$$($(1)_BUILD)/$(1)_route.spef \
 	  SWAPS=$$($(1)_BUILD)/$(1)_slew_swaps.txt $(OPENROAD) -no_init -exit flow/eco_slew_swap.tcl)
 	@cat $$($(1)_REPORTS)/eco_slew_swap.rpt
 	@$$(call flow_run,$(1)_slew_apply,INPUT=$$< SWAPS=$$($(1)_BUILD)/$(1)_slew_swaps.txt OUTPUT=$$@ \

@@ -11,10 +11,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 set_layer_parasitics
 set_dont_use $dont_use_cells
-if {$platform_dir eq $kit_update_dir} {
-  source [file dirname [info script]]/eco_procs.tcl
-  set_dont_use [read_list $kit_update_dir/dont_use.txt]
-}
 
 # EXTRACTED TIMING
 # The parasitics come from the extraction stage, which runs in a session of
