@@ -474,8 +474,12 @@ def main():
                     behind.add(other.getId())
                     frontier.append(other)
 
+    # A port's net and its port buffer's output carry one word. New gates
+    # take the buffer's output, so that every input port still drives its
+    # buffer alone: in SE1 two gates on the AHB address port nets missed FF
+    # hold by 0.6 ps at the counter index.
     by_word = {}
-    for net in sorted(signal_nets(block), key=lambda net: net.getName()):
+    for net in sorted(signal_nets(block), key=lambda net: (isinstance(driver_of(net), odb.dbBTerm), net.getName())):
         by_word.setdefault(old.net(net), net)
 
     # CHANGED ENDPOINTS
