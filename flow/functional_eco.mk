@@ -16,7 +16,7 @@ $(1)_VIEWS_DIR = $$($(1)_BUILD)/views
 $(1)_REFERENCE = $$($(1)_BUILD)/reference
 $(1)_SELECT_NET = $$(addprefix u_,$$($(1)_SELECT))
 
-.PHONY: $(1)-src $(1)-synth $(1) $(1)-views $(1)-report $(1)-own-checks $(1)-signoff $(1)-test
+.PHONY: $(1)-src $(1)-synth $(1) $(1)-picture $(1)-views $(1)-report $(1)-own-checks $(1)-signoff $(1)-test
 
 # PATCHED SOURCES
 $(1)-src: $$($(1)_SRC)/patched
@@ -108,6 +108,11 @@ $$($(1)_BUILD)/$(1)_final.gds: $$($(1)_BUILD)/$(1)_final.odb flow/stream.py
 	mv $$($(1)_BUILD)/$(1)_final.part.gds $$@
 
 $(1): $$($(1)_BUILD)/$(1)_final.gds
+
+$(1)-picture: $$($(1)_BUILD)/$(1)_final.png
+
+$$($(1)_BUILD)/$(1)_final.png: $$($(1)_BUILD)/$(1)_final.odb flow/picture.py
+	$(PICTURE_PYTHON) flow/picture.py $$($(1)_BUILD)/$(1)_final.def $$@
 
 # HAND-OFF VIEWS
 $(1)-views: $$(foreach corner,$(VIEW_CORNERS),$$($(1)_VIEWS_DIR)/$(DESIGN)_$$(corner).lib)

@@ -56,21 +56,31 @@ proc legalize_only {movable} {
   check_placement -verbose
 }
 
-# The patch stage changed its nets before the incremental global route
-# began, so each of them is marked by taking one pin off and back on.
+# The patch stage made its nets in a session of its own, and the
+# incremental global route ignores a net that it did not see made: moving a
+# pin off and back on marked none of them, and in SE2 two new nets were
+# left without guides or wires. Each net without guides is therefore made
+# again inside the incremental route. Nets whose pins changed are marked
+# when their wires are destroyed below.
 global_route -start_incremental
 set patched_nets [read_list $::env(TOUCHED)]
+set remade 0
 foreach name $patched_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0} {
     continue
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
+  set fresh [odb::dbNet_create $block ${name}_remade]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $fresh
   }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  incr remade
 }
+utl::info FLW 92 "$remade patch nets made again for the incremental global route"
 legalize_only $added
 
 # CELLS AND PINS BEFORE REPAIR
@@ -225,4 +235,17 @@ foreach net [dict values $touched] {
   }
 }
 global_route -end_incremental
+
+# The detailed router routes only nets with guides, and passes a net
+# without them in silence.
+set missing {}
+foreach net [signal_nets $block] {
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend missing [$net getName]
+  }
+}
+if {[llength $missing] > 0} {
+  utl::error FLW 93 "[llength $missing] nets have neither wires nor guides: [lrange $missing 0 9]"
+}
 write_stage $::env(OUTPUT)

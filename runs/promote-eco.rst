@@ -171,7 +171,7 @@ The incremental route of the 2,290 touched nets then converged, unlike PR1's. Th
 
 The threshold swaps (six cells moved to another flavour, five of them by the setup repair) took setup from -19.8 to +1.2 ps, but the hold swaps left FF hold at -2.1 ps (TNS -3.4 ps). No pin was near the slew limit. The finish stage followed. PR8's database is therefore routed with no marker and meets setup, but misses FF hold by 2.1 ps. It was not given to sign-off in this session. ``scripts/port_clock.tcl`` at SS on its final database passes, with no port register outside the window after the clock buffers; the FF run of the same check was stopped by its time-out and has no result.
 
-Next: a hold repair on the extracted routed wires of the promote ECO, with the touched nets routed again, as the frozen flow's route repair does, and then its sign-off.
+A timing session on PR8's final database with its SPEF at every corner, run later, names the two failing endpoints: the counter index bits 2 and 1 of the snapshot change, at -2.15 and -1.26 ps of FF hold, both from ``ahb_haddr`` ports. It is the cause found in the snapshot ECO (record "Snapshot ECO"): the patch stage hung the new gates on the port nets ahead of their port buffers. The patch stage from ``3c1278a`` on takes the port buffer's output instead. PR8 was not run again with it, since the promote ECO is not delivered.
 
 
 ===== ========== ==================================================== ============== ============== =============================
