@@ -56,7 +56,7 @@
  
 +  // The read data crossing takes the snapshot as held, so it may change only
 +  // at the edge after a cycle with a request and no core reset.
-+  snapshot_hold : assert property (@(posedge clk) (snapshot != $past(snapshot)) |-> $past(snapshot_load & ~rst));
++  snapshot_hold : assert property (@(posedge clk) snapshot == $past(snapshot) || $past(snapshot_load & ~rst));
 +
  endmodule
 --- a/tb/bench_tests.svh
