@@ -6,7 +6,7 @@ The block is hardened once and placed in every core beside the L1D tag and MSHR 
 Views
 -----
 
-The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF, the final netlist, SPEF and an SDC for each mode and corner. ``make views`` writes them into ``build/l1d_prefetch/views`` from the final database, each timing model in an OpenROAD session with only its own corner loaded, since with several corners the fast model gets the slow clock-to-output. The models are of functional mode. Their ports are driven ideally, because the SDC's BUFx4 driver on the clock port would otherwise be counted into every arc, so the top level adds its own drivers. Output arcs are tables over the load. The views of the frozen block were written from the routed database of run R15 (``9b78c8b``) with the commands of ``make views``, and those of its ECO from run E7 with the commands of ``make eco-views``. Run R16 (``9b78c8b``) wrote them again with ``make views`` and ``make eco-views`` from its own databases (the frozen block and its ECO E8): the Liberty models, LEF abstracts, netlists and SDCs equal R15's and E7's byte for byte, and the SPEF files differ only in their date line; the GDS files differ (1,326 bytes in the frozen block's), and were not compared further. In R15's views ``l1_probe_valid`` leaves 606.3 ps after ``core_clk`` at SS, 457.1 ps at TT and 374.3 ps at FF into 2.88 fF, the clock tree's insertion included. In E7's views, under the late kit update, it leaves 619.6 ps at SS, 467.3 ps at TT and 382.7 ps at FF into the same load. The SPEF is one file for every corner, because the kit has one set of extraction rules. The views leave out scan mode, the SRAMs' internal timing beyond their Liberty arcs, and any power or IR figure.
+The hand-off views are GDS, a LEF abstract with the L-shaped outline, Liberty timing models at SS, TT and FF, the final netlist, SPEF and an SDC for each mode and corner. ``make views`` writes them into ``build/l1d_prefetch/views`` from the final database, each timing model in an OpenROAD session with only its own corner loaded, since with several corners the fast model gets the slow clock-to-output. The models are of functional mode. Their ports are driven ideally, because the SDC's BUFx4 driver on the clock port would otherwise be counted into every arc, so the top level adds its own drivers. Output arcs are tables over the load. The views of the frozen block were written from the routed database of run R15 (``9b78c8b``) with the commands of ``make views``, and those of its ECO from run E7 with the commands of ``make eco-views``. Run R16 (``9b78c8b``) wrote them again with ``make views`` and ``make eco-views`` from its own databases (the frozen block and its ECO E8): the Liberty models, LEF abstracts, netlists and SDCs equal R15's and E7's byte for byte, and the SPEF files differ only in their date line; the GDS files differ (1,326 bytes in the frozen block's), and were not compared further. In R15's views ``l1_probe_valid`` leaves 606.3 ps after ``core_clk`` at SS, 457.1 ps at TT and 374.3 ps at FF into 2.88 fF, the clock tree's insertion included. In E7's views, under the late kit update, it leaves 619.6 ps at SS, 467.3 ps at TT and 382.7 ps at FF into the same load. The SPEF is one file for every corner, because the kit has one set of extraction rules. The views leave out scan mode, the SRAMs' internal timing beyond their Liberty arcs, and any power or IR figure. The snapshot ECO's views, which the core top level takes, were written from run SE3's database (``557124f``) with ``make snapshot-views``, one corner a session.
 
 The SDCs stand alone and read in any STA session, one file for each mode and corner (``l1d_prefetch_func_ss.sdc`` to ``l1d_prefetch_shift_ff.sdc``). The block's own constraints count each port budget from the mean clock arrival at the registers, which the sign-off helper measures in the session. In the views that mean is a number, measured in the session of the corner's timing model with the block's drivers and derates. An input delay of D from the mean becomes D plus the mean from the clock's source edge, and an output delay becomes D less the mean, since the outside register captures that late. The resets' delays count from the source edge already and are unchanged, and so are the clocks, uncertainty, derates, case analysis, exceptions, drivers and loads. The BUFx4 driver stays on every input, because the means were measured with it on the clock ports. ``make views`` stops on any line of the block's SDC that it can't write out this way. The views of E8 were written again by ``flow/views.tcl`` of ``6fcbc33``, one corner a session, from E8's database: their timing models equal E8's earlier ones byte for byte. The means of R16 and E8, in ps from the source edge, are:
 
@@ -21,6 +21,10 @@ E8   func   core_clk   433.4 329.8 272.8
 E8   func   fabric_clk 121.9 90.6  73.6
 E8   shift  core_clk   414.0 320.7 269.6
 E8   shift  fabric_clk 118.5 89.3  73.5
+SE3  func   core_clk   433.5 329.8 272.9
+SE3  func   fabric_clk 122.0 90.7  73.7
+SE3  shift  core_clk   414.0 320.8 269.7
+SE3  shift  fabric_clk 118.7 89.5  73.6
 ==== ====== ========== ===== ===== =====
 
 Where the block's SDC names the register nearest the mean, timed late for setup and early for hold, the views place the outside register at the mean itself. On R16's final database every port path's worst slack with the views' SDC differs from the block's by that register's distance from the mean and by nothing else, at most 32 ps (``core_clk`` at SS). The views must be written again whenever the clock tree changes.

@@ -326,19 +326,19 @@ promote      ``eco/promote/promote.patch``,  ``l1d_prefetch_promote``  not deliv
 ============ =============================== ========================= ===================================
 
 Patch stage
-    The patch stage links the patched netlist and compares it with the database. Every net gets a 4,096-bit simulation word from random values at the registers, macros and input ports. The values are drawn with a probability of one from 1/128 to 127/128, and in some segments as one shared word with a few bits flipped, so that priority chains and wide compares see both outcomes. An endpoint (a data input of a register, clock gate or macro, or an output port) whose word differs has changed. One whose cone reaches a new register or a redriven select stays unchanged only with a SAT proof. A changed endpoint's fan-in cone is copied from the patched netlist back to database nets that a SAT proof (Glucose, over the same register, macro and port variables) shows equal. Gates that no longer drive anything are removed. Each new flop becomes the database's scan flop, takes the clock leaf and scan enable of the first changed register, and joins that register's chain right after it. Each new cell starts at the mean of its placed neighbours. A change that moves no endpoint's word outside the proven cones would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
+    The patch stage links the patched netlist and compares it with the database. Every net gets a 4,096-bit simulation word from random values at the registers, macros and input ports. The values are drawn with a probability of one from 1/128 to 127/128, and in some segments as one shared word with a few bits flipped, so that priority chains and wide compares see both outcomes. An endpoint (a data input of a register, clock gate or macro, or an output port) whose word differs has changed. One whose cone reaches a new register or a redriven select stays unchanged only with a SAT proof. A changed endpoint's fan-in cone is copied from the patched netlist back to database nets that a SAT proof (Glucose, over the same register, macro and port variables) shows equal. Where a port's net and its port buffer's output carry the same word, a copied gate takes the buffer's output, so every input port still drives its buffer alone. Gates that no longer drive anything are removed. Each new flop becomes the database's scan flop, takes the clock leaf and scan enable of the first changed register, and joins that register's chain right after it. Each new cell starts at the mean of its placed neighbours. A change that moves no endpoint's word outside the proven cones would be missed by the patch stage, and the sign-off equivalence check of the ECO's configuration then fails.
 
 Kept select
     Where a change is the select of a multiplexer alone, copying every changed cone would copy the whole multiplexer. Such an ECO keeps the select as a net in its synthesis and in a reference synthesis of the frozen RTL, which serves only to find the old select in the database. Only the promote ECO keeps one (``request_pick``), since a copy of every changed cone there takes the whole 42-bit request line multiplexer behind the pick (1,794 cells in run PR1). The database nets that carry the old pick or its complement are found by their words and a SAT proof against the reference synthesis, and each is driven from a copy of the new pick through a buffer or inverter in its old driver's place. The database is then compared as it will be after that change, so the multiplexer, the identifier encoder and the request marks behind the pick stay. The new pick is copied first, and its copy uses no net behind the old pick.
 
 Repair stage
-    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. A patch can lengthen the paths into output port registers, which have hundreds of ps to spare on their output side. A port register that still fails setup after the first repair therefore gets a clock buffer of its own behind its leaf, one stage a pass and two at most, while its latest arrival stays 18 ps or more inside the window of 5% of the period after the mean arrival, and setup is repaired again after each pass. In the promote ECO these are the L2 request's port registers, behind the new pick. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO.
+    The repair stage legalizes the new cells with every other cell locked. It then repairs slew, setup and hold under the update, on the start database's extraction for the nets that the patch left alone, and routes the touched nets again. The incremental global route ignores nets made outside its session, so each patch net without guides is made again after the route starts, and the stage stops if any net is left with neither wires nor guides, since the detailed router passes such a net in silence. A patch can lengthen the paths into output port registers, which have hundreds of ps to spare on their output side. A port register that still fails setup after the first repair therefore gets a clock buffer of its own behind its leaf, one stage a pass and two at most, while its latest arrival stays 18 ps or more inside the window of 5% of the period after the mean arrival, and setup is repaired again after each pass. In the promote ECO these are the L2 request's port registers, behind the new pick. The threshold swaps, the slew swap and the finish follow as in the kit-update ECO.
 
 Snapshot ECO
     ``eco/snapshot/snapshot.patch`` changes ``prefetch_regs`` as described under Registers and the snapshot handshake, with the assertion ``snapshot_hold``, and adds the bench test ``snapshot_reset``, which follows the core reset test in the same run (``+test=core_reset +then=snapshot_reset``), since the bench allows twelve runs. The ECO keeps no select, so it has no reference synthesis. ``make snapshot`` builds it, ``make snapshot-views`` writes its views and ``make snapshot-signoff`` runs its sign-off, report and own checks. ``make snapshot-test`` runs the bench, coverage and mutants of the patched RTL, and is part of CI. ``make signoff`` rebuilds the frozen block, the kit-update ECO and the snapshot ECO, each with its sign-off, report and own checks.
 
 Promote ECO
-    ``eco/promote/promote.patch`` changes the buffer RTL to the pick under Promote ECO pick and adds the bench test ``promote_bound``, and ``eco/promote/snapshot.patch`` is the snapshot change rebased onto it. The hold clears the request select's allowed term, so every use of the pick keeps its release 1.0 form and only the pick itself changes. ``make promote`` builds it. The promote ECO is not delivered, because its timing does not close yet. Its last run, PR8 at commit ``df85c67``, routes to zero DRC markers with +1.2 ps of SS setup, but misses FF hold by 2.1 ps (TNS -3.4 ps) after the threshold swaps. Its patches and ``flow/promote.mk`` stay in the tree, outside ``make signoff`` and CI. It runs at ``df85c67``. At later commits ``make promote`` runs the same stages through the template, and no such run has been made to the end.
+    ``eco/promote/promote.patch`` changes the buffer RTL to the pick under Promote ECO pick and adds the bench test ``promote_bound``, and ``eco/promote/snapshot.patch`` is the snapshot change rebased onto it. The hold clears the request select's allowed term, so every use of the pick keeps its release 1.0 form and only the pick itself changes. ``make promote`` builds it. The promote ECO is not delivered, because its timing does not close yet. Its last run, PR8 at commit ``df85c67``, routes to zero DRC markers with +1.2 ps of SS setup, but misses FF hold by 2.1 ps (TNS -3.4 ps) after the threshold swaps, and 30 of its patch nets have no wires. Both faults lie in the patch and repair stages of that commit (new gates on port nets ahead of their buffers, and patch nets that the incremental global route ignored), which later commits mend. The promote ECO has not been run with the mended stages. Its patches and ``flow/promote.mk`` stay in the tree, outside ``make signoff`` and CI. It runs at ``df85c67``. At later commits ``make promote`` runs the same stages through the template, and no such run has been made to the end.
 
 Sizes and margins
 -----------------

@@ -35,3 +35,21 @@ l1d_prefetch_eco,setup_slack_ns,0.00044
 l1d_prefetch_eco,synth_cells,57539
 l1d_prefetch_eco,timed_endpoints,41627
 l1d_prefetch_eco,wire_length_um,875636
+l1d_prefetch_snapshot,bench_commit_to_probe_cycles,6
+l1d_prefetch_snapshot,bench_cycles,4698
+l1d_prefetch_snapshot,bench_demand_to_hit_cycles,3
+l1d_prefetch_snapshot,bench_probe_per_cycle,1
+l1d_prefetch_snapshot,bench_search_per_cycle,2
+l1d_prefetch_snapshot,cell_area_um2,10041.5
+l1d_prefetch_snapshot,core_area_um2,44375.1
+l1d_prefetch_snapshot,die_area_um2,45266.8
+l1d_prefetch_snapshot,excepted_endpoints,312
+l1d_prefetch_snapshot,exceptions,9
+l1d_prefetch_snapshot,hold_slack_ns,0.001739
+l1d_prefetch_snapshot,max_delays_ns,1.176
+l1d_prefetch_snapshot,period_ns,1.176
+l1d_prefetch_snapshot,power_mw,76.1828
+l1d_prefetch_snapshot,setup_slack_ns,7.9e-05
+l1d_prefetch_snapshot,synth_cells,57529
+l1d_prefetch_snapshot,timed_endpoints,41627
+l1d_prefetch_snapshot,wire_length_um,871588
