@@ -111,3 +111,5 @@ Sign-off of SE3
 ``signoff run --record`` on SE3 gave SIGNOFF PASS for ``l1d_prefetch_snapshot``, 30 checks passed and nothing pending (``runs/excerpts/se3_signoff.txt``), and wrote its figures to ``runs/signoff.csv``. The worst paths stay where E9 had them: SS setup +0.079 ps from a window select register to a table SRAM enable, FF hold +1.7 ps on a scan input of the producer window. Against E9, cell area rises from 10,040 to 10,041.5 um2 and power reads 76.2 mW in both. ``make snapshot-report`` passed with no barred cell, 146 cells added, 123 removed and 18 resized or replaced, 351 nets routed again, and SRAM places, grid, outline and pins unchanged (``runs/excerpts/se3_eco_report.txt``).
 
 The own checks first failed on the patched RTL's four-state reset check: Icarus 13 cannot parse the implication in ``snapshot_hold``. From ``af3a189`` the assertion is the equal disjunction, ``snapshot == $past(snapshot) || $past(snapshot_load & ~rst)``, and the reset check compiles with ``-gsupported-assertions``, since Icarus evaluates no concurrent assertion. Synthesis ignores assertions, so the netlist and the database are SE3's. On ``af3a189`` the patched bench, coverage and mutants (``make snapshot-test``) and the faults check (``snapshot_reset_1_0`` caught) pass again, and the own checks on SE3 give every own check passing (``runs/excerpts/se3_own_checks.txt``): the reset check on the patched RTL and on the final netlist (300 cycles), scan shift through 16 chains with no mismatch, 57.1% of the L routed, an SLVT share of 17.30%, and every port register within the window at SS (427.5 to 500.8 ps against a mean of 465.3 ps) and at FF (273.2 to 328.6 ps against 292.6 ps).
+
+``signoff run --release`` on SE3 at ``af3a189``, with ``runs/signoff.csv`` holding SE3's figures, gave SIGNOFF PASS, 31 checks passed, the record check among them (``runs/excerpts/se3_release.txt``).

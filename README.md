@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-**The block that the core top level takes is the snapshot ECO** (configuration `l1d_prefetch_snapshot`): the kit-update ECO's routed database with one RTL change, a counter snapshot that no core reset changes (interface specification, "Event counters"; design review case K1). It is made by a functional ECO, as the plan describes under "Functional ECOs", and the frozen RTL and scripts stay as released. Run SE3 (`make snapshot` at `557124f`, in the build folder of R17 and E9) gave SIGNOFF PASS for `l1d_prefetch_snapshot`, 30 checks passed and nothing pending (`runs/excerpts/se3_signoff.txt`); `make snapshot-report` passed (`runs/excerpts/se3_eco_report.txt`), every own check passed on it (`runs/excerpts/se3_own_checks.txt`, run at `af3a189`, below), and `make snapshot-views` wrote its views, one corner a session. `af3a189` then rewrote the assertion `snapshot_hold` as the equal disjunction, which Icarus parses (the netlist is unchanged, since synthesis ignores assertions), after the four-state reset check on the patched RTL had failed to parse the implication; on that commit the bench, coverage, mutants and faults of the configuration pass again. Sign-off does not run a release check on this configuration yet (`signoff run --release` was not run).
+**The block that the core top level takes is the snapshot ECO** (configuration `l1d_prefetch_snapshot`): the kit-update ECO's routed database with one RTL change, a counter snapshot that no core reset changes (interface specification, "Event counters"; design review case K1). It is made by a functional ECO, as the plan describes under "Functional ECOs", and the frozen RTL and scripts stay as released. Run SE3 (`make snapshot` at `557124f`, in the build folder of R17 and E9) gave SIGNOFF PASS for `l1d_prefetch_snapshot`, 30 checks passed and nothing pending (`runs/excerpts/se3_signoff.txt`); `make snapshot-report` passed (`runs/excerpts/se3_eco_report.txt`), every own check passed on it (`runs/excerpts/se3_own_checks.txt`, run at `af3a189`, below), and `make snapshot-views` wrote its views, one corner a session. `af3a189` then rewrote the assertion `snapshot_hold` as the equal disjunction, which Icarus parses (the netlist is unchanged, since synthesis ignores assertions), after the four-state reset check on the patched RTL had failed to parse the implication; on that commit the bench, coverage, mutants and faults of the configuration pass again. `signoff run --release` on SE3 at that commit then gave SIGNOFF PASS, 31 checks passed, the record check among them (`runs/excerpts/se3_release.txt`).
 
 - `eco/snapshot/snapshot.patch` leaves the snapshot and the counter index without a reset, loads the snapshot only outside a core reset, adds the assertion `snapshot_hold`, and adds the bench test `snapshot_reset` (192 reads with an 8-cycle core reset at every offset), chained after the core reset test. With the release 1.0 snapshot put back the test fails ("trial 6: COUNTER7 read ... gives 0, the count before the reset is 4"), and the sign-off fault `snapshot_reset_1_0` is caught. The patched bench, coverage and mutants run in CI (`make snapshot-test`).
 - The crossing waivers of the counter index and the snapshot state what each configuration's RTL does. In the frozen block and the kit-update ECO, the snapshot waiver says that a read ending in the two fabric edges after `core_rst_n` falls can return a mixed count with OKAY; the snapshot ECO's waiver states the held snapshot.
@@ -71,7 +71,7 @@ The ECO reports (`scripts/eco_report.py`; runs E8 and SE3, `runs/excerpts/e8_eco
 Closed: the specification and its review, the Murphi models, the reference model, the RTL (frozen at `4d883eb`, input register copies at `c6ec82e`), the bench with coverage and mutants in CI, the frozen outline and its floor plan, a flow that goes to GDS in about 100 minutes after synthesis and routes to zero markers in about half an hour, the route repair on routed wires, sign-off of the frozen block and of its ECO on the late kit update in one uninterrupted `make signoff` (R16 and E8), the release bars of both, the ECO's clock pin slew and data slew, the hand-off views of both databases, the own checks on every database, standalone view SDCs (one per mode and corner), sign-off alone proving the ECOs' netlists, the static IR budget of 2% for the block and 1% for the core, and the answers that the specification now gives where only the RTL did. For the snapshot fix: the specification, its review (K1), the RTL patch with its assertion and bench test, CI, the snapshot ECO's sign-off (SE3), report, own checks and views.
 
 Open:
-- One `make signoff` from an empty build folder that passes all three configurations (R18 was under way), and `signoff run --release` on the snapshot ECO.
+- One `make signoff` from an empty build folder that passes all three configurations (R18 was under way).
 - The 30 ps setup margin for the update is not held by the flow. The plan states that the update's ECO carries the whole loss (37.8 ps on R16, recovered by E8).
 - The ECOs' setup and hold margins are thin: +0.1 ps of SS setup and +1.5 ps of FF hold after the kit-update ECO, +0.08 ps and +1.7 ps after the snapshot ECO.
 - The promote hold and the request order (design review H1 and H2) are specified and reviewed but not delivered: the block keeps the release 1.0 pick, so a promote and a pending entry's request can wait without bound (plan, "Known weaknesses"). The promote ECO that carries them is not closed (above). H2 has no bench test of its own; the reference model's prediction of every request covers the order in the promote ECO's bench.
