@@ -62,8 +62,9 @@ SE1b  e0ffe37   snapshot ECO, stopped in route     38           +0.1       0    
 SE2   3c1278a   snapshot ECO, sign-off (failed)    38           0.0        0        +1.7     0         0      -        snapshot-eco
 SE3   557124f   snapshot ECO, sign-off             38           +0.08      0        +1.7     0         0      10,042   snapshot-eco
 R18   7363c3a   make signoff from empty, frozen    38           +6.4       0        +2.0     0         0      10,021   snapshot-eco
+E10   7363c3a   make signoff from empty, ECO       38           +0.1       0        +1.5     0         0      10,040   snapshot-eco
 ===== ========= ================================== ============ ========== ======== ======== ========= ====== ======== =====================================
 
 P3 is the study of placement variants on the floor plan of R4; its row gives the variant with R4's own settings, before repair, and the overflow under the heavier adjustments of G1 (the record has every variant). R5 is the first run with the tag holding register and the input port buffers; R5a is its first global route, stopped on overflow, and R5b its global route stage run again with a second setup repair. R1 to R3 give the last stage reached, and R4 has a row for global route and one for the routed database, whose timing is extracted and whose DRC column is the sign-off's count of router markers; R3 was stopped during its hold repair at global route, so only its setup figure is known. R6a gives its placement figures after repair and the overflow under the heavier adjustments of G1, as P3 does; the other variants of the frozen floor plan are in its record. R6's hold figure is the worst over SS and FF after the hold repair on global route wires. From R7's second row on, timing is extracted from the routed wires at the finish stage, hold is the worst at FF, DRC is the sign-off's count of router markers, and area is the sign-off's cell area; R7's route repair ran by hand from the working tree, and R8 ran to detailed route at ``a496abc``. R9b and R9c start from R9's detailed route, and their later stages ran by hand with the scripts of the commit named; R9b's DRC column counts the open nets that sign-off found. R10's row is its global route estimate. E1 to E3 are ECOs onto the late kit update, timed with the update's wire capacitance at the finish stage; E1 ran from a working tree on R9c's database, and E3 is the ECO scripts of ``f71faa4`` on R11's frozen database. R12's timing is its finish stage. R13b is ``make signoff`` at ``4633a2f`` in R13's build folder, which redid only the threshold swap stage and the stages after it, because no earlier stage's inputs changed; E4 is the ECO of R13b's database within the same ``make signoff``. C1 is the clock tree stage alone, with its timing after repair at the tree's estimate. E5 ran the ECO scripts of ``c228414`` from a checkout of ``811792b`` on R13b's database; its timing is the ECO's finish stage. R14 is ``make signoff`` on a clean checkout of ``c228414`` with an empty build folder; its threshold swap stage crashed, so its row has no timing. R14b is ``make signoff`` at ``5230bf0``, which changes only that stage's script, in R14's build folder: only the threshold swap stage and those after it ran again, and E6 is its ECO. R15 is ``make signoff`` on a clean checkout of ``9b78c8b``; E7 is its ECO, whose sign-off ran again by ``make eco-signoff`` after an out-of-memory kill. R16 is ``make signoff`` on a clean checkout of ``9b78c8b`` with an empty build folder and no other heavy job on the machine, and E8 is its ECO; the make ended with status 0. R17 and E9 are ``make eco`` on a clean checkout of ``ff82cc3`` with an empty build folder on a new machine; their area is their sign-off's. PR5 to PR8 are the promote ECO in R17's build folder; PR6's timing is its patched database before repair, PR7's its repair stage, and PR8's its extracted routed wires after the threshold swaps, with the router's markers in the DRC column. PR1 to PR4 are the promote ECO on copies of R16's and E8's routed databases; their timing is the repair stage's at SS and FF under the update, before the route, and PR1's DRC column is the router's markers after the fifth pass of its second session, where it was stopped. "(tree)" marks a run of the working tree before the commit that holds its scripts; its figures are kept for the decision they made, not as results.
 
-SE1 to SE3 ran ``make snapshot`` in the build folder of R17 and E9; their timing is the flow's on the extracted routed wires, and SE3's is sign-off's (SIGNOFF PASS, 30 checks). R18 is ``make signoff`` from an empty build folder on a clean clone of ``7363c3a``. Its make was stopped in global route and started again in the same folder, and its checkout was moved on to later commits (``e0ffe37``, ``3c1278a``, ``557124f``, ``af3a189``) while the frozen stages ran. No input of a frozen stage differs between those commits and ``7363c3a`` when the stage ran, and its figures equal R16's, with SIGNOFF PASS for ``l1d_prefetch`` (29 checks, the record check within 2% of R16's figures). Its kit-update ECO and snapshot ECO had not ended at the time of this record.
+SE1 to SE3 ran ``make snapshot`` in the build folder of R17 and E9; their timing is the flow's on the extracted routed wires, and SE3's is sign-off's (SIGNOFF PASS, 30 checks). R18 is ``make signoff`` from an empty build folder on a clean clone of ``7363c3a``. Its make was stopped in global route and started again in the same folder, and its checkout was moved on to later commits (``e0ffe37``, ``3c1278a``, ``557124f``, ``af3a189``) while the frozen stages ran. No input of a frozen stage differs between those commits and ``7363c3a`` when the stage ran, and its figures equal R16's, with SIGNOFF PASS for ``l1d_prefetch`` (29 checks, the record check within 2% of R16's figures) and every own check passing. Its kit-update ECO, E10, equals E8, with SIGNOFF PASS for ``l1d_prefetch_eco`` (30 checks, record within 2%), its ECO report and every own check passing. The snapshot ECO of the same make (SE4) had reached its repair stage, with the same patch as SE3 (113 cells added, 123 removed, 201 nets touched), at the time of this record.

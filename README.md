@@ -18,7 +18,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 The promote ECO (`eco/promote`, configuration `l1d_prefetch_promote`), which carried the promote hold and the request order together with the same snapshot change, is not delivered: its timing did not close. Its scripts and patches stay in the tree, outside `make signoff` and CI. It ran last at `df85c67` (run PR8: +1.2 ps of SS setup, -2.1 ps of FF hold, 30 patch nets without wires), and both of its faults have the causes mended above. At the current commit `make promote` runs the same stages through the template; no such run has been made to the end. The block keeps the release 1.0 request pick, so the promote wait has no bound (plan, "Known weaknesses").
 
-A `make signoff` from an empty build folder for all three configurations (run R18, record in the runs table) had rebuilt the frozen block with R16's figures and SIGNOFF PASS (29 checks) when this was written; its kit-update ECO and snapshot ECO had not ended, so one uninterrupted run that passes all three is still open.
+A `make signoff` from an empty build folder for all three configurations (run R18, record in the runs table) had, when this was written, rebuilt the frozen block with R16's figures, SIGNOFF PASS (29 checks) and every own check passing, and the kit-update ECO (E10) with E8's figures, SIGNOFF PASS (30 checks), its ECO report and every own check passing. Its snapshot ECO (SE4) had not ended, so one uninterrupted run that passes all three is still open.
 
 **Release 1.0** is commit `9b78c8b` (tag `v1.0`; the commits after it change only documents and run records). Run R16 is one `make signoff` on a clean checkout of `9b78c8b` with an empty build folder, run as the only heavy job on this machine. It ended with status 0 after 12,941 s (3 h 36 min). It rebuilt the frozen block to GDS, and `signoff run` on it gave SIGNOFF PASS for `l1d_prefetch`, 29 checks passed and nothing pending (`runs/excerpts/r16_signoff.txt`); every own check passed. It then rebuilt the ECO onto the late kit update (run E8, within the same make): `signoff run` gave SIGNOFF PASS for `l1d_prefetch_eco`, 30 checks passed and nothing pending (`runs/excerpts/e8_signoff.txt`), and `make eco-report` passed (`runs/excerpts/e8_eco_report.txt`). The ECO ends with a stage that moves the driver of each net within 3% of the slew limit on the routed wires to its fastest flavour; in E8, as in E7, that is one driver, whose five loads read 323.5 ps at SS (record "Leaf buffers and the ECO's slew margin"). `signoff run --release` on R16 and on E8, run one after the other once the make had ended, gave SIGNOFF PASS on both configurations (`runs/excerpts/r16_release.txt`, `runs/excerpts/e8_release.txt`). `signoff/pending` is empty.
 
